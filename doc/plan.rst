@@ -1,0 +1,417 @@
+Fernleaf-POL specification
+==========================
+
+Fernleaf-POL is the ACL policer and metadata carrier of a line-card packet processor. It sits between the ACL
+stage and the fabric header builder, meters every descriptor of two ingress pipes in up to four two-rate
+three-color meters, and carries the ACL result, the meter colors and the counter indices to egress in two
+64-bit extension words. It is built in ASAP7 for 1.1 GHz at the SS corner (0.63 V, 100 C). What is seen at
+the ports and registers is given in the Fernleaf-POL interface, which this document does not repeat.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Memories
+   * - top
+     - ``fernleaf_pol``
+     - 1
+     - none
+   * - policer partition
+     - ``fp_policer``
+     - ``u_pol0`` to ``u_pol3``, one per meter class
+     - eight ``fakeregfile_128x64`` behind ``fp_sram_128x64``
+   * - packer partition
+     - ``fp_packer``
+     - ``u_pack``
+     - none
+
+The policer is hardened once and placed four times. It has no instance parameter, and the top decides which
+meter index each copy receives. ``N_PROFILES`` sets the size of its profile table and is 16. SRAMs, clock gates
+and synchronizers sit behind the wrappers ``fp_sram_128x64``, ``fp_clock_gate`` and ``fp_sync``.
+
+Data flow and latency
+---------------------
+
+A descriptor taken at edge n moves through these registers. Every partition port is registered inside the
+partition, so each path between levels crosses one boundary, from a register to a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Place
+     - Register
+   * - n
+     - top, north band at the pins
+     - input register and time stamp, color code 3 made red
+   * - n + 1
+     - top, north band above each partition
+     - distribution register
+   * - n + 2 to n + 9
+     - policer
+     - stages I, R, D, S, P, M, L and W
+   * - n + 10, n + 11
+     - top, north band
+     - two color registers for every policer
+   * - n + 12
+     - packer
+     - color input register, end of the field delay line
+   * - n + 13
+     - packer
+     - color combination and class table
+   * - n + 14
+     - packer
+     - word assembly and CRC
+   * - n + 15
+     - packer
+     - output register
+   * - n + 16
+     - top, south band at the pins
+     - output register driving ``extN_*``
+
+The receiver samples the words at edge n + 17, so the latency is 17 cycles, within the limit of 20. The packer
+takes the descriptor's other fields at edge n + 2 and delays them by ten registers, gated by valid, to meet the
+colors at edge n + 12. The longest transfers in the top are the colors of policer 3 to the packer (about 480 um)
+and the fields to the packer (about 250 um), and each has two registers on its way.
+
+Policer partition
+-----------------
+
+Meter word
+~~~~~~~~~~
+
+A meter word holds TC in bits 63:40, TP in bits 39:16, the update time T in bits 15:4 and the profile number in
+bits 3:0. Each pipe has 512 meters in four banks of 128: index bits 8:7 select the bank and bits 6:0 the row.
+Banks 0 to 3 serve pipe 0 and banks 4 to 7 pipe 1. An operation reads one bank and writes one bank, so each pipe
+needs one read and one write per cycle, which the 1R1W banks give. Both bank clocks are ``clk``.
+
+Operations
+~~~~~~~~~~
+
+Each pipe carries one operation per cycle: a descriptor update (``pipeN_vld`` = 1), a bucket write or a bucket
+read in an idle slot, or nothing. Descriptor updates and bucket writes change the meter and are called writing
+operations. Every stage carries the cycle's stamp whether or not it holds an operation.
+
+Pipeline
+~~~~~~~~
+
+The stages are named by the register that ends them. For an operation taken into stage I at edge i, stage X is
+loaded at edge i plus the stage's offset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Edge
+     - Work ahead of the register
+   * - I
+     - i
+     - input register: valid, index, length, color, stamp, or a bucket operation in an idle slot
+   * - R
+     - i + 1
+     - index compared with the writing operations in R, D, S, P, M and L of the same pipe (distances 1 to 6),
+       giving a hit vector
+   * - D
+     - i + 2
+     - the bank samples the read address held in R, and its output register is stage D. The age of the meter
+       is read with the same address into a flop of stage D
+   * - S
+     - i + 3
+     - profile number and update time from the newest older hit (distance 1 to 6) or from the bank word,
+       profile fields selected from the table, elapsed ticks E by the age rule, blind color applied
+   * - P
+     - i + 4
+     - partial products of CIR x E and PIR x E
+   * - M
+     - i + 5
+     - products summed and clamped to 24 bits, CBS - L and PBS - L, base tokens chosen from the newest
+       older hit at distances 2 to 6 or the bank word
+   * - L
+     - i + 6
+     - registers the operands of the loop
+   * - W
+     - i + 7
+     - the loop: base tokens from W itself on a hit at distance 1, tokens plus refill, the clamp, the compare
+       with L, the decrement and the color. W holds the new word, its write enable and the color
+
+The word in W is written to the bank at edge i + 8, and the color in W drives ``outN_color`` between edges
+i + 7 and i + 8, so the top samples it at edge i + 8. ``outN_color`` is 0 when W holds no descriptor update.
+
+Forwarding
+~~~~~~~~~~
+
+Let operation B follow writing operation A on the same meter by d cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - d
+     - Where B takes A's tokens
+     - Why
+   * - 1
+     - W, inside the loop
+     - A enters W at the edge at which B enters L
+   * - 2
+     - W, while B is in M
+     - A's word is in W
+   * - 3 to 6
+     - a history of the last four words written from W, while B is in M
+     - A has left W, and its bank write at edge i_A + 8 is not earlier than B's bank read at i_A + d + 2
+   * - 7 or more
+     - the bank
+     - the write edge i_A + 8 comes before the read edge i_A + d + 2
+
+For d = 6 the read and the write meet on one row at one edge, where the bank returns unknown data, and the
+forwarded word is used instead. The profile number and the update time come from the newest older hit at
+stage S for every d from 1 to 6. Only the tokens depend on the operation one cycle before, so the loop holds
+only the token select, the two three-input sums per bucket (tokens plus refill, and tokens plus refill minus
+length, computed beside the clamp compare) and the color select. Operations of the two pipes never share a
+meter. A bucket read is not a writing operation and writes nothing.
+
+The loop, with the clamped refill R\ :sub:`c` and R\ :sub:`p` and CBS - L and PBS - L from stage M:
+
+::
+
+    sum   = tokens + refill                      (25 bits)
+    full  = sum >= burst
+    level = full ? burst : sum
+    after = full ? burst - L : tokens + refill - L   (signed)
+    fits  = after >= 0
+
+for each bucket, then the color and the new tokens as in the interface's update rule.
+
+Age rule
+~~~~~~~~
+
+The stored time has 12 bits, so an idle meter would alias after 4,096 ticks. Each meter has a 2-bit age in
+flops (1,024 per partition) that counts the half-wrap boundaries (multiples of 2,048 ticks, where stamp bit 11
+changes) between its stored time and the stamp in stage R, and saturates at 3.
+
+- At every edge where the stamp entering R (the one in I) lies in another half than the stamp in R, every age
+  below 3 increases by one, except the age of the meter that W writes at that edge.
+- The meter that W writes at an edge gets age 1 if the stamp of W's word and the stamp entering R lie in
+  different halves, and 0 otherwise. Comparing with the stamp entering R, not the one in R, keeps the count
+  right when the write and the boundary fall on the same edge.
+- ``rst_n`` sets every age to 3.
+
+An operation reads the age of its meter at its bank read edge (i + 2), with the stamp in R equal to its own
+stamp S. With m = (S - T) mod 4096 from the bank word, stage S takes
+
+.. list-table::
+   :header-rows: 1
+
+   * - Age
+     - E
+   * - 0 or 1
+     - m
+   * - 2
+     - m if m >= 2048, else 4095
+   * - 3
+     - 4095
+
+With age 0 the stored time and S lie in one half, and with age 1 in neighbouring halves, so S - T is below
+4,096. With age 2 the distance lies between 2,048 and 6,144, and m tells which. With age 3 it is above 4,096.
+On a hit at distances 1 to 6, E is (S - T\ :sub:`A`) mod 4096, which is exact because the stamps of operations
+in flight differ by at most seven ticks.
+
+Profiles
+~~~~~~~~
+
+The table holds ``N_PROFILES`` entries in flops behind a clock gate, written from staging registers on a commit,
+so that no update sees half of a profile. The commit checks CBS <= 4095 x CIR and PBS <= 4095 x PIR (skipped for
+a rate of zero) with one subtraction each, (CIR << 12) - CIR, and refuses the commit otherwise. An operation
+reads the whole entry at stage S and carries it to W, so a commit between two operations changes only the later
+one. A profile number of ``N_PROFILES`` or more selects a profile of zeros.
+
+Bucket operations
+~~~~~~~~~~~~~~~~~
+
+A bucket command from the configuration port is turned into one operation per index. The pending operation
+takes the first cycle in which its pipe's ``pipeN_vld`` is 0 and is loaded into I in place of the empty slot,
+with that cycle's stamp. A counter beside the slot test counts the cycles waited for each index. It starts at 0
+in the first cycle in which the index is pending, a slot is taken whenever one is free, and the index times out
+when the counter has passed 65,535 without a slot. A bucket write replaces the word at stage W like any result
+and is forwarded like one. A bucket read captures the base tokens, time and profile that W would update, and the
+command ends when the read leaves W. A write command ends when its last index has entered I, because every later
+descriptor is behind it in the pipe.
+
+Configuration port
+~~~~~~~~~~~~~~~~~~
+
+Each partition has one configuration port. ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` are held while
+``cfg_req`` is high.
+
+- The partition starts one command on each rising edge of ``cfg_req`` that its input register sees, and
+  captures the address and data then.
+- It answers each command with exactly one ``cfg_ack`` pulse of one cycle, with ``cfg_err`` and ``cfg_rdata``
+  valid in that cycle. ``cfg_rdata`` and ``cfg_err`` are 0 in every other cycle.
+- The master drops ``cfg_req`` after ``cfg_ack`` and raises it again no earlier than the cycle after.
+- A fall of ``cfg_req`` before ``cfg_ack`` cancels the command. A bucket command then stops before its next index
+  (an index still waiting for a slot is not applied), the cancelled bit of BKT_STATUS is set, and the command
+  is still answered by one ``cfg_ack`` with ``cfg_err`` = 1. The master starts nothing new until that
+  ``cfg_ack`` has arrived.
+
+Register writes and reads end within four cycles of the rise. Only bucket commands wait for slots.
+
+Packer partition
+----------------
+
+The packer takes the fields that the words carry from the top at edge n + 2. Its info bus holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``pipeN_info`` bits
+     - Field
+   * - 89:78
+     - time stamp
+   * - 77:74
+     - meter enables, meter 3 in bit 77
+   * - 73:72
+     - input color, 3 already made red
+   * - 71:0
+     - descriptor bits 71:0 (rule, action, class, counter indices)
+
+The fields pass ten registers gated by valid, through a clock gate. ``pipeN_mcolor`` holds the four meter
+colors, meter 3 in bits 7:6, and arrives at edge n + 12 with its valid taken from the delay line. Stage n + 13
+forms the final color and reads the class table. Stage n + 14 assembles the words and computes the CRC-16 over
+the 112 payload bits as one parallel XOR network. The output register loads only with valid, which gives the
+interface's rule that the words hold while ``extN_vld`` is 0. The class table (48 entries of 6 bits) and the tag
+are flops behind a clock gate.
+
+Top
+---
+
+The top holds the input and output registers, the time stamp, the distribution and color registers, the reset
+synchronizers, the APB bridge and the configuration master.
+
+Time stamp
+~~~~~~~~~~
+
+A 16-bit cycle counter runs from reset. The stamp advances after every edge at which the low K bits of the
+counter are all ones (every edge for K = 0), and the input register captures the stamp before that edge's
+increment.
+
+APB bridge and configuration master
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bridge is an APB3 slave in the ``pclk`` domain. It passes each transfer to the configuration master in the
+``clk`` domain by a four-phase handshake: the ``pclk`` side raises a request, the ``clk`` side answers with an
+acknowledge when it has the result, the request falls and then the acknowledge. Both cross through ``fp_sync``.
+The address, write data and direction are held in ``pclk`` flops from the request until the acknowledge, and the
+``clk`` side captures them when it sees the request rise, two synchronizer stages after it, so they have been
+stable for at least two ``clk`` cycles. The result (read data and error) is held by the ``clk`` side while the
+acknowledge is high and captured by the ``pclk`` side after its synchronizer. The crossings are bounded by
+``set_max_delay`` in the constraints at one ``clk`` period, which keeps every data bit inside the two
+synchronizer cycles of its qualifier.
+
+The configuration master decodes ``apb_paddr[15:12]``, raises the ``cfg_req`` of that partition (or serves a top
+register itself), and waits for ``cfg_ack``. It answers an unmapped unit with an error at once.
+
+- The ``clk`` side starts only on a rise of the synchronized request. A request that is already high when the
+  ``clk`` side leaves reset is ignored.
+- If the synchronized request falls before the acknowledge, because ``presetn`` cut the transfer, the master
+  drops ``cfg_req`` (a cancel), waits for its ``cfg_ack``, and returns to rest without raising the acknowledge.
+- The ``pclk`` side raises a new request only while its synchronized acknowledge is low.
+- The ``clk`` side's readiness (out of reset) crosses to ``pclk`` through ``fp_sync``. While it reads low, the
+  ``pclk`` side ends every transfer with PSLVERR, and a transfer already waiting is ended with PSLVERR and its
+  request dropped.
+
+Reset tree
+~~~~~~~~~~
+
+``rst_n`` passes ``fp_sync`` in ``clk``, then one register in the top, which resets the top's ``clk`` logic and
+drives each partition's ``rst_n`` port through a register placed beside it. Each partition registers its
+``rst_n`` once more, so the partitions leave reset one edge after the top, and every copy with equal delay. All
+flops use synchronous reset, because ASAP7's scan flops have no asynchronous reset. With edge e the first to
+sample ``rst_n`` low, the top's logic is reset from edge e + 3 and the partitions' from edge e + 4. The minimum
+length of 32 ``clk`` cycles covers the synchronizer and the tree with margin, and 4 ``pclk`` cycles let the
+``pclk`` side see the readiness fall, so that no request is left waiting for an acknowledge that cannot come.
+
+``presetn`` passes ``fp_sync`` in ``pclk`` and resets the bridge. Its minimum length of 8 ``pclk`` cycles
+covers its synchronizer (two cycles), the ``clk`` side seeing the request fall (two ``clk`` cycles), a cancelled
+bucket command finishing its index in the pipe (at most 16 ``clk`` cycles), and the acknowledge falling back
+through the synchronizer (two ``pclk`` cycles).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``pclk``
+     - Case analysis
+   * - ``func``
+     - 0.909 ns
+     - 5.0 ns, asynchronous
+     - ``scan_en`` = 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` = 1
+
+Crossings between ``clk`` and ``pclk`` occur only in the bridge and the reset synchronizers. Every flop is a
+scan flop. Chains never mix clocks and never end on a synchronizer's first stage. Clock gates use the kit's ICG
+cell behind ``fp_clock_gate``, with ``scan_en`` on its test enable. They gate the profile table, the age table
+in groups of 32 meters, the configuration registers and the packer's delay line and class table. The flow's own
+constraints leave ``scan_en`` free, so that shift paths get hold repair, and sign-off's modes hold it by case
+analysis.
+
+Floorplan
+---------
+
+The die is a strip of about 5:1. From west to east it holds the top's west region (APB bridge, reset
+synchronizers, time stamp counter and configuration master), the packer, and policers 0 to 3, with channels of
+10 um between partitions. The partitions use M1 to M6. The top adds M7, running north to south, so every
+east-west wire of the top runs in one of two bands of at most 12 um. The north band carries the descriptor
+fields, the time stamps and the colors, and holds the input, distribution and color registers. The south band
+carries the configuration bus and the scan chains from the west edge, and at its west end holds the output
+registers. The configuration read data of the five partitions is merged by OR along the band.
+
+Descriptor pins lie on the east half of the north edge, grouped above their consumers, with the fields for the
+packer and the pins for policers 0 and 1 nearest the centre. Extension-word pins lie on the west half of the
+south edge, below the packer and policer 0. ``clk`` and ``rst_n`` enter at the middle of the north edge, and
+APB, ``pclk``, ``presetn`` and scan pins are on the west edge. The partitions' data pins are on their north
+edges, and their configuration and scan pins on their south edges.
+
+A policer holds its eight SRAMs in a row along its south edge, in four mirrored pairs, each pair facing a shared
+pin channel, with pipe 0's banks in the west half and pipe 1's in the east. Each pipe's datapath and age table
+lie above its banks, and the profile table between the two. Utilization is the area of cells with taps plus
+macros over the core area, without fill or decap, and is 53% in the policer and 58% in the packer. The outlines
+follow from the first synthesis, recorded in the run records.
+
+Power
+-----
+
+The partitions' grids end in horizontal M6 straps, which are their power pins. The top's grid uses M8 straps over
+those M6 straps and M9 straps above, joined through M7 via stacks, with its own M1 to M6 grid in the bands and
+channels. The chip is taken to feed each rail from bumps on a 50 um grid, the two rails offset by 25 um, so the
+top's static drop is judged from feed points under each bump's 16 um pad on M9. The 3% budget per rail is split
+into 2.5% at the top and 0.5% in each partition, since their drops add. Each SRAM counts 2.0 mW in total.
+
+Timing
+------
+
+The SRAM's Liberty has one set of tables for every corner, so sign-off derates it by 10%, and every figure that
+rests on it is an estimate. Its clock-to-output is 218 ps before derate, and its inputs need 50 ps of setup and
+hold. The SRAM clock pins are tapped early in each partition's tree so that every SRAM input has at least 15 ps
+of hold slack without delay cells. Cross-level paths are register to register with one boundary, so the top's
+tree delivers ``clk`` to each partition's pin early by that partition's own insertion delay, and the registers
+on both sides of every boundary see the clock within 40 ps of each other at SS and at FF. The flow repairs slew
+with a 20% margin and hold with a 5 ps margin at both corners. It uses RVT and LVT, with SLVT only where a path
+needs it, below 25% of cells. No multicycle path is used. The refill product and the loop are the paths to
+watch.
+
+Late change
+-----------
+
+The B0 stepping tightens hold uncertainty to 10 ps and the maximum transition to 100 ps on every net. It is an
+ECO on each routed A0 database, which adds hold buffers and repairs slew without touching the RTL, macros, pins
+or clock tree, and stays within 3% of each level's instances.
