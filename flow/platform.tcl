@@ -1,0 +1,56 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+# layout views
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set sram_lef $platform_dir/lef/fakeregfile_128x64.lef
+
+# timing views by corner
+set lib_dir $platform_dir/lib/NLDM
+foreach corner {SS FF} {
+    set cell_libs($corner) {}
+    foreach vt {RVT LVT SLVT} {
+        lappend cell_libs($corner) \
+            $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+            $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+}
+
+# the memory has one set of tables for every corner
+set sram_lib $lib_dir/fakeregfile_128x64.lib
+
+# parasitics and tracks
+set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+
+# cells
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set tap_master TAPCELL_ASAP7_75t_R
+set buffer_master BUFx2_ASAP7_75t_R
+set filler_pattern {^(FILLER|DECAP)}
+
+# flops and their scan twins, by cell type
+set scan_equivalents {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
+
+# cells that repair never uses, as in the kit's own flow
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+proc read_timing_libraries {corner} {
+    foreach lib $::cell_libs($corner) {
+        read_liberty $lib
+    }
+    read_liberty $::sram_lib
+}
