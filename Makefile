@@ -1,0 +1,168 @@
+include tools/tools.mk
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+LEVELS := fp_policer fp_packer fernleaf_pol
+PARTITIONS := fp_policer fp_packer
+LEVEL ?= fp_policer
+BUILD = build/$(LEVEL)
+
+export THREADS
+
+.PHONY: all synth floorplan pdn gpl place early equivalence constraints check-floorplan synth-all place-all ci-flow ci clean FORCE
+all: place-all
+
+# sources of each level
+# The top parses the partitions' RTL for their ports only, and times them by their synthesized views.
+RTL_fp_policer := $(sort $(wildcard rtl/fp_policer*.sv)) rtl/fp_sram_128x64.sv rtl/fp_clock_gate.sv
+RTL_fp_packer := $(sort $(wildcard rtl/fp_packer*.sv)) rtl/fp_clock_gate.sv
+RTL_fernleaf_pol := rtl/fernleaf_pol.sv $(sort $(wildcard rtl/fp_top_*.sv)) rtl/fp_sync.sv rtl/fp_clock_gate.sv \
+    rtl/fp_policer.sv rtl/fp_packer.sv
+BLACKBOXES_fernleaf_pol := fp_policer fp_packer
+VIEWS_fernleaf_pol := build/fp_policer/1_synth.lib build/fp_packer/1_synth.lib
+RESETS_fp_policer := rst_n
+RESETS_fp_packer := rst_n
+RESETS_fernleaf_pol := rst_n presetn
+# the top's scan outputs are untimed until the partitions' chains are stitched
+UNSTITCHED_fernleaf_pol := scan_out*
+
+# layout scripts of each stage, and the partitions' abstracts that the top reads
+FLOW_COMMON := flow/platform.tcl
+FLOW_floorplan := flow/floorplan.tcl flow/taps.tcl flow/pins.tcl flow/scan_swap.tcl
+FLOW_pdn := flow/pdn.tcl
+FLOW_gpl := flow/gpl.tcl flow/scan_stitch.tcl
+FLOW_place := flow/place.tcl flow/report_place.tcl
+ABSTRACTS_fernleaf_pol := $(foreach part,$(PARTITIONS),build/$(part)/$(part).lef build/$(part)/$(part)_place_ss.lib)
+
+SDC_MODES := flow func shift
+
+# stage stamps
+# A stamp holds the sha256 of every input of a stage and the words given, and is rewritten only when
+# these change, so a stage reruns on new content and never on a new date alone.
+define write_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(1); } > $@.next
+@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+# a stage fails on a log that tells of unmatched or failed constraints
+check_log = if grep -E -n '$(LOG_FAILURES)' $(1); then echo "$(1): constraint warnings above"; exit 1; fi
+
+define level_rules
+build/$(1)/.synth.sha: $$(RTL_$(1)) $$(VIEWS_$(1)) tools/synth.tcl constraints/$(1).sdc /opt/signoff/sdc.tcl FORCE
+	$$(call write_stamp,'$$(TOOL_VERSIONS)' '$$(RTL_$(1))' '$$(BLACKBOXES_$(1))' '$$(RESETS_$(1))')
+
+build/$(1)/1_synth.v: build/$(1)/.synth.sha
+	@mkdir -p build/$(1)/logs
+	LEVEL=$(1) BUILD=build/$(1) SYNTH_FILES='$$(RTL_$(1))' SYNTH_BLACKBOXES='$$(BLACKBOXES_$(1))' \
+	    SYNTH_RESETS='$$(RESETS_$(1))' SYNTH_SDC=constraints/$(1).sdc SYNTH_VIEWS='$$(VIEWS_$(1))' \
+	    $$(SYNTH_RUN) 2>&1 | tee build/$(1)/logs/1_synth.log
+	@$$(call check_log,build/$(1)/logs/1_synth.log)
+
+build/$(1)/.synth_view.sha: build/$(1)/1_synth.v scripts/synth_view.tcl constraints/$(1).sdc $(FLOW_COMMON) FORCE
+	$$(call write_stamp,'$$(TOOL_VERSIONS)')
+
+build/$(1)/1_synth.lib: build/$(1)/.synth_view.sha
+	LEVEL=$(1) BUILD=build/$(1) $$(PNR_RUN) scripts/synth_view.tcl 2>&1 | tee build/$(1)/logs/1_synth_view.log
+	@$$(call check_log,build/$(1)/logs/1_synth_view.log)
+
+build/$(1)/.constraints.sha: build/$(1)/1_synth.v $$(VIEWS_$(1)) scripts/check_constraints.tcl $(FLOW_COMMON) \
+    constraints/$(1).sdc $$(foreach mode,func shift,constraints/$(1)_$$(mode).sdc) FORCE
+	$$(call write_stamp,'$$(TOOL_VERSIONS)')
+
+build/$(1)/reports/synth_sta.rpt: build/$(1)/.constraints.sha
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	for mode in $(SDC_MODES); do \
+	    LEVEL=$(1) BUILD=build/$(1) SDC_MODE=$$$$mode VIEWS='$$(VIEWS_$(1))' UNSTITCHED='$$(UNSTITCHED_$(1))' \
+	        $$(PNR_RUN) scripts/check_constraints.tcl 2>&1 | tee build/$(1)/logs/1_synth_sta_$$$$mode.log; \
+	    $$(call check_log,build/$(1)/logs/1_synth_sta_$$$$mode.log); \
+	done
+	for mode in $(SDC_MODES); do echo "$$$$mode: $$$$(head -2 build/$(1)/reports/synth_sta_$$$$mode.rpt | tr '\n' ' ')"; done > $$@
+
+build/$(1)/.floorplan.sha: build/$(1)/1_synth.v $(FLOW_COMMON) $$(FLOW_floorplan) flow/settings/$(1).tcl \
+    $$(ABSTRACTS_$(1)) FORCE
+	$$(call write_stamp,'$$(TOOL_VERSIONS)')
+
+build/$(1)/2_floorplan.odb: build/$(1)/.floorplan.sha
+	LEVEL=$(1) BUILD=build/$(1) $$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee build/$(1)/logs/2_floorplan.log
+	@$$(call check_log,build/$(1)/logs/2_floorplan.log)
+
+build/$(1)/.pdn.sha: build/$(1)/2_floorplan.odb $(FLOW_COMMON) $$(FLOW_pdn) flow/settings/$(1).tcl FORCE
+	$$(call write_stamp,'$$(TOOL_VERSIONS)')
+
+build/$(1)/3_pdn.odb: build/$(1)/.pdn.sha
+	LEVEL=$(1) BUILD=build/$(1) $$(PNR_RUN) flow/pdn.tcl 2>&1 | tee build/$(1)/logs/3_pdn.log
+	@$$(call check_log,build/$(1)/logs/3_pdn.log)
+
+build/$(1)/.gpl.sha: build/$(1)/3_pdn.odb $(FLOW_COMMON) $$(FLOW_gpl) flow/settings/$(1).tcl constraints/$(1).sdc FORCE
+	$$(call write_stamp,'$$(TOOL_VERSIONS)')
+
+build/$(1)/4_gpl.odb: build/$(1)/.gpl.sha
+	LEVEL=$(1) BUILD=build/$(1) $$(PNR_RUN) flow/gpl.tcl 2>&1 | tee build/$(1)/logs/4_gpl.log
+	@$$(call check_log,build/$(1)/logs/4_gpl.log)
+
+build/$(1)/.place.sha: build/$(1)/4_gpl.odb $(FLOW_COMMON) $$(FLOW_place) flow/settings/$(1).tcl constraints/$(1).sdc FORCE
+	$$(call write_stamp,'$$(TOOL_VERSIONS)')
+
+build/$(1)/5_place.odb: build/$(1)/.place.sha
+	LEVEL=$(1) BUILD=build/$(1) $$(PNR_RUN) flow/place.tcl 2>&1 | tee build/$(1)/logs/5_place.log
+	@$$(call check_log,build/$(1)/logs/5_place.log)
+
+build/$(1)/$(1).lef build/$(1)/$(1)_place_ss.lib: build/$(1)/5_place.odb
+	@test -f $$@ || { echo "$$@ was not written by the placement of $(1)"; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# each DEF is written beside its database
+build/%.def: build/%.odb
+	@test -f $@ || { echo "$@ was not written beside $<"; exit 1; }
+
+# one level at a time, LEVEL=fp_policer by default
+synth: $(BUILD)/1_synth.v
+constraints: $(BUILD)/reports/synth_sta.rpt
+	@cat $<
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+gpl: $(BUILD)/4_gpl.odb
+place: $(BUILD)/5_place.odb
+
+# the DEF for signoff run signoff/LEVEL.toml --early
+early: $(BUILD)/5_place.def
+	@echo "signoff run signoff/$(LEVEL).toml --early $<"
+
+synth-all: $(foreach level,$(LEVELS),build/$(level)/1_synth.v)
+place-all: $(foreach level,$(LEVELS),build/$(level)/5_place.odb)
+
+# equivalence of the last netlist of the CI flow, placed with scan stitched, to the RTL
+# The checker refuses paths through links, so it runs in the real folder behind build.
+equivalence: $(BUILD)/5_place.odb $(BUILD)/1_synth.v $(EQUIV_JOB_SCRIPT) scripts/export_netlist.tcl
+	dir=$$(realpath -m build)/$(LEVEL)/equivalence; \
+	rm -rf $$dir; \
+	mkdir -p $$dir/in; \
+	LEVEL=$(LEVEL) BUILD=$(BUILD) NETLIST=$$dir/in/placed.v $(PNR_RUN) scripts/export_netlist.tcl \
+	    2>&1 | tee $(BUILD)/logs/equivalence_export.log; \
+	LEVEL=$(LEVEL) SYNTH_FILES='$(RTL_$(LEVEL))' SYNTH_BLACKBOXES='$(BLACKBOXES_$(LEVEL))' \
+	    $(EQUIV_JOB) $$dir $(BUILD)/synth_stages 2>&1 | tee $(BUILD)/logs/equivalence_job.log; \
+	cd $$dir && $(EQUIV_RUN) job.yaml 2>&1 | tee ../logs/equivalence.log
+
+# the floorplan checker on the last CI stage, which must also refuse a faulty case
+check-floorplan: $(BUILD)/5_place.def scripts/check_floorplan.tcl
+	tclsh scripts/check_floorplan.tcl $(LEVEL) $< | tee $(BUILD)/logs/check_floorplan.log
+	status=0; tclsh scripts/check_floorplan.tcl $(LEVEL) tests/cases/check_floorplan_bad.def > $(BUILD)/logs/check_floorplan_bad.log || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the checker gave $$status on tests/cases/check_floorplan_bad.def, not 1"; exit 1; fi
+
+# the policer through global placement and legal placement, with every check of those stages
+ci-flow:
+	$(MAKE) constraints place LEVEL=fp_policer
+
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
