@@ -415,7 +415,10 @@ pipe enables that meter class. Descriptors taken before the slot see the old met
 it see the new one. If an index finds no idle slot in 65,536 consecutive cycles, the command stops there: the
 indices before it stay written, the failing index and pipe are put into BKT_STATUS with the timeout bit, and
 the transfer ends with PSLVERR. A slot in the last of the 65,536 cycles is still used. BKT_STATUS is set by
-every bucket command (zero when it ends normally).
+every bucket command: zero when it ends normally, the timeout bit with the failing index and pipe after a
+timeout, and the cancelled bit with the first index not applied and its pipe after a cancel. A last index below
+the first leaves BKT_STATUS unchanged. BKT_PROF accepts any profile number, so a meter can be given a number at
+or above the table size, which reads as a profile of zeros.
 
 Ordering
 --------
@@ -471,7 +474,10 @@ that samples it high again.
 Around ``rst_n``, descriptors are treated exactly as follows.
 
 - A descriptor taken at edge n <= e - 14 is delivered normally. One taken at e - 13 or later, up to r + 2, is
-  dropped, and ``extN_vld`` is 0 from edge e + 3 until a descriptor taken at r + 3 or later comes out.
+  dropped, and the receiver sees ``extN_vld`` = 0 at every edge from e + 4 until a descriptor taken at r + 3 or
+  later comes out.
+- A dropped descriptor taken at e - 13 to e - 6 has still updated its meters' tokens, and one taken at e - 5 or
+  later has changed nothing. Either way every meter takes E = 4095 at its next update.
 - A descriptor taken at edge r + 3 or later is processed normally.
 
 On the APB side, a transfer whose setup phase comes in the first ``pclk`` cycle after ``rst_n`` rises ends with

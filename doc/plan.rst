@@ -129,11 +129,11 @@ loaded at edge i plus the stage's offset.
      - partial products of CIR x E and PIR x E
    * - M
      - i + 5
-     - products summed and clamped to 24 bits, CBS - L and PBS - L, base tokens chosen from the newest
-       older hit at distances 2 to 6 or the bank word
+     - products summed and clamped to 24 bits
    * - L
      - i + 6
-     - registers the operands of the loop
+     - base tokens from the newest older hit at distances 2 to 6 or the bank word, and the loop's operands
+       refill minus burst, refill minus length and burst minus length
    * - W
      - i + 7
      - the loop: base tokens from W itself on a hit at distance 1, tokens plus refill, the clamp, the compare
@@ -169,8 +169,9 @@ Let operation B follow writing operation A on the same meter by d cycles.
 For d = 6 the read and the write meet on one row at one edge, where the bank returns unknown data, and the
 forwarded word is used instead. The profile number and the update time come from the newest older hit at
 stage S for every d from 1 to 6. Only the tokens depend on the operation one cycle before, so the loop holds
-only the token select, the two three-input sums per bucket (tokens plus refill, and tokens plus refill minus
-length, computed beside the clamp compare) and the color select. Operations of the two pipes never share a
+only the token select, three two-input sums per bucket (tokens plus refill, plus refill minus burst and plus
+refill minus length, so that the clamp compare and the length compare come from carries) and the color
+select. Operations of the two pipes never share a
 meter. A bucket read is not a writing operation and writes nothing.
 
 The loop, with the clamped refill R\ :sub:`c` and R\ :sub:`p` and CBS - L and PBS - L from stage M:
@@ -256,7 +257,11 @@ Each partition has one configuration port. ``cfg_write``, ``cfg_addr`` and ``cfg
   is still answered by one ``cfg_ack`` with ``cfg_err`` = 1. The master starts nothing new until that
   ``cfg_ack`` has arrived.
 
-Register writes and reads end within four cycles of the rise. Only bucket commands wait for slots.
+A register write or read is carried out at the edge after the rise is seen and answered at once, two
+cycles after ``cfg_req`` rises, so a fall of ``cfg_req`` never cancels it. Only bucket commands wait for slots.
+A bucket slot carries length 0, a refill of 0 and a burst of 2\ :sup:`24` - 1, so W holds the base tokens for a
+read, and a bucket write takes no hit and ignores the bank word. The bucket write's TC, TP and profile are read
+from BKT_TC, BKT_TP and BKT_PROF as each index passes stage S.
 
 Packer partition
 ----------------
