@@ -467,7 +467,8 @@ that samples it high again.
        the reset (E = 4095 at its next update). The stamp restarts from 0
    * - ``presetn``
      - 8 ``pclk`` cycles, with ``clk`` running
-     - ``apb_pready`` is low and no transfer is taken. The ``clk`` domain and the traffic are not affected
+     - ``apb_pready`` is low from the second ``pclk`` edge after ``presetn`` falls, and no transfer is taken. The
+       ``clk`` domain and the traffic are not affected
      - a transfer cut by the reset has taken effect wholly or not at all, except that a bucket write stops
        before its next index, so that the indices before it stay written
 
@@ -492,7 +493,8 @@ held until the bridge leaves reset and is then served normally.
 APB transfers
 -------------
 
-The slave follows APB3. Each transfer takes at least two wait states, because it crosses to ``clk`` and back.
+The slave follows APB3. Each transfer that crosses to ``clk`` takes at least two wait states. A transfer refused
+because the ``clk`` domain is in reset may end without wait states.
 ``apb_prdata`` is valid with ``apb_pready`` in a read and is 0 otherwise. Transfers are served one at a time in
 the order given.
 

@@ -282,9 +282,11 @@ The packer takes the fields that the words carry from the top at edge n + 2. Its
    * - 71:0
      - descriptor bits 71:0 (rule, action, class, counter indices)
 
-The fields pass ten registers gated by valid, through a clock gate. ``pipeN_mcolor`` holds the four meter
+The port register at n + 2 loads in every cycle. The fields then pass ten registers gated by the valid of the
+stage before, through clock gates. At edge n + 3 the descriptor takes the tag and the three class-table entries
+of its class into the delay line, so that a table or tag write changes only descriptors taken after it. ``pipeN_mcolor`` holds the four meter
 colors, meter 3 in bits 7:6, and arrives at edge n + 12 with its valid taken from the delay line. Stage n + 13
-forms the final color and reads the class table. Stage n + 14 assembles the words and computes the CRC-16 over
+forms the final color and picks the class-table entry that it selects. Stage n + 14 assembles the words and computes the CRC-16 over
 the 112 payload bits as one parallel XOR network. The output register loads only with valid, which gives the
 interface's rule that the words hold while ``extN_vld`` is 0. The class table (48 entries of 6 bits) and the tag
 are flops behind a clock gate.
@@ -298,7 +300,7 @@ synchronizers, the APB bridge and the configuration master.
 Time stamp
 ~~~~~~~~~~
 
-A 16-bit cycle counter runs from reset. The stamp advances after every edge at which the low K bits of the
+A 15-bit cycle counter runs from reset. The stamp advances after every edge at which the low K bits of the
 counter are all ones (every edge for K = 0), and the input register captures the stamp before that edge's
 increment.
 
@@ -330,9 +332,10 @@ register itself), and waits for ``cfg_ack``. It answers an unmapped unit with an
 Reset tree
 ~~~~~~~~~~
 
-``rst_n`` passes ``fp_sync`` in ``clk``, then one register in the top, which resets the top's ``clk`` logic and
-drives each partition's ``rst_n`` port through a register placed beside it. Each partition registers its
-``rst_n`` once more, so the partitions leave reset one edge after the top, and every copy with equal delay. All
+``rst_n`` passes ``fp_sync`` in ``clk``. The synchronizer's output loads one register in the top, which resets
+the top's ``clk`` logic, and in parallel one register beside each partition's ``rst_n`` pin. Each partition
+registers its ``rst_n`` once more, so the partitions leave reset one edge after the top, and every copy with
+equal delay. All
 flops use synchronous reset, because ASAP7's scan flops have no asynchronous reset. With edge e the first to
 sample ``rst_n`` low, the top's logic is reset from edge e + 3 and the partitions' from edge e + 4. The minimum
 length of 32 ``clk`` cycles covers the synchronizer and the tree with margin, and 4 ``pclk`` cycles let the
