@@ -12,7 +12,7 @@ BUILD = build/$(LEVEL)
 
 export THREADS
 
-.PHONY: all synth floorplan pdn gpl place early equivalence constraints check-floorplan synth-all place-all ci-flow ci clean FORCE
+.PHONY: all views synth floorplan pdn gpl place early equivalence constraints check-floorplan synth-all place-all ci-flow ci clean FORCE
 all: place-all
 
 # sources of each level
@@ -113,6 +113,12 @@ build/$(1)/5_place.odb: build/$(1)/.place.sha
 
 build/$(1)/$(1).lef build/$(1)/$(1)_place_ss.lib: build/$(1)/5_place.odb
 	@test -f $$@ || { echo "$$@ was not written by the placement of $(1)"; exit 1; }
+
+build/$(1)/$(1)_place_tt.lib: build/$(1)/5_place.odb flow/views.tcl
+	LEVEL=$(1) BUILD=build/$(1) CORNER=TT $$(PNR_RUN) flow/views.tcl 2>&1 | tee build/$(1)/logs/views_tt.log
+
+build/$(1)/$(1)_place_ff.lib: build/$(1)/5_place.odb flow/views.tcl
+	LEVEL=$(1) BUILD=build/$(1) CORNER=FF $$(PNR_RUN) flow/views.tcl 2>&1 | tee build/$(1)/logs/views_ff.log
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -120,6 +126,9 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # each DEF is written beside its database
 build/%.def: build/%.odb
 	@test -f $@ || { echo "$@ was not written beside $<"; exit 1; }
+
+# timing views of the placed partitions at every corner, for the top's early sign-off
+views: $(foreach part,$(PARTITIONS),$(foreach corner,ss tt ff,build/$(part)/$(part)_place_$(corner).lib))
 
 # one level at a time, LEVEL=fp_policer by default
 synth: $(BUILD)/1_synth.v

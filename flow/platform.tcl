@@ -10,7 +10,7 @@ set sram_lef $platform_dir/lef/fakeregfile_128x64.lef
 
 # timing views by corner
 set lib_dir $platform_dir/lib/NLDM
-foreach corner {SS FF} {
+foreach corner {SS TT FF} {
     set cell_libs($corner) {}
     foreach vt {RVT LVT SLVT} {
         lappend cell_libs($corner) \

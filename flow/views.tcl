@@ -1,0 +1,18 @@
+source flow/platform.tcl
+set level $::env(LEVEL)
+set build $::env(BUILD)
+set corner $::env(CORNER)
+source flow/settings/$level.tcl
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# one corner in each session, since with several loaded the fast view takes the slow clock-to-output
+read_timing_libraries $corner
+read_db $build/5_place.odb
+
+# no driver on the clock pin, which would enter every arc
+set sdc_view 1
+read_sdc constraints/$level.sdc
+source $rc_script
+
+set name ${level}_place_[string tolower $corner]
+write_timing_model -library_name $name $build/$name.lib
