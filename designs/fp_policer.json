@@ -1,0 +1,75 @@
+{
+  "top": "fp_policer",
+  "files": [
+    "rtl/fp_sram_128x64.sv",
+    "rtl/fp_clock_gate.sv",
+    "rtl/fp_sync.sv",
+    "rtl/fp_policer_age.sv",
+    "rtl/fp_policer_bucket.sv",
+    "rtl/fp_policer_cfg.sv",
+    "rtl/fp_policer_loop.sv",
+    "rtl/fp_policer_pipe.sv",
+    "rtl/fp_policer_profiles.sv",
+    "rtl/fp_policer_refill.sv",
+    "rtl/fp_policer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "fernleaf_pol_tb",
+    "files": [
+      "rtl/fp_packer_crc16.sv",
+      "rtl/fp_packer_lane.sv",
+      "rtl/fp_packer_regs.sv",
+      "rtl/fp_packer.sv",
+      "rtl/fp_top_apb_bridge.sv",
+      "rtl/fp_top_cfg_master.sv",
+      "rtl/fp_top_cfg_relay.sv",
+      "rtl/fp_top_egress.sv",
+      "rtl/fp_top_ingress.sv",
+      "rtl/fp_top_packer_feed.sv",
+      "rtl/fp_top_policer_feed.sv",
+      "rtl/fp_top_reset.sv",
+      "rtl/fp_top_stamp.sv",
+      "rtl/fernleaf_pol.sv",
+      "tb/fp_ref_model.sv",
+      "tb/fernleaf_pol_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_pol0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/fp_ref_model.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings/fp_policer.tcl",
+    "sdc": [
+      "constraints/fp_policer_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

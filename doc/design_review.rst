@@ -1,0 +1,135 @@
+Fernleaf-POL design review
+==========================
+
+The plan was reviewed against the statement of work by working concrete cases through it. Each row gives the
+case that failed, its severity, the fix now in the Fernleaf-POL specification or the Fernleaf-POL interface,
+and the test or run that covers it. Rows R1 to R14 come from the first review of the plan, and rows S1 to S4
+from a second one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The age was read at stage I and cleared at W. With K = 0, a hit stamped 2046 whose write lands after the
+       2048 boundary stored age 0, so a hit 4,096 ticks later took 0 elapsed ticks and no refill. A second hit
+       six cycles behind read a stale age.
+     - high
+     - The age is read beside the bank word at the read edge and counts boundaries up to the stamp in R. W sets
+       it from its own stamp and the stamp entering R (specification, Age rule).
+     - bench run ``test=age``
+   * - R2
+     - A ``presetn`` pulse during a bucket write that waited for a slot, followed by a new APB write, let the
+       ``clk`` side finish the old command with the new address and data.
+     - high
+     - The ``clk`` side captures address and data on the rise of the synchronized request and cancels on an
+       early fall. The minimum ``presetn`` length covers the return to rest (specification, APB bridge and
+       configuration master, Reset tree).
+     - bench run ``test=reset``
+   * - R3
+     - A range command that met full load could neither time out cleanly nor say how far it got, and the winner
+       between a slot and the timeout in one cycle was undefined.
+     - medium
+     - Each index waits at most 65,536 cycles, a slot in the last cycle is used, earlier indices stay written
+       and BKT_STATUS gives the failing index (interface, Bucket commands).
+     - bench run ``test=timeout``
+   * - R4
+     - A bucket write took its update time from software, which cannot know the internal stamp, so a meter
+       written empty got thousands of ticks of refill at its first hit.
+     - medium
+     - A bucket write takes the stamp of its slot (interface, Bucket commands).
+     - bench run ``test=apb``
+   * - R5
+     - The refill product and its clamp (about 1.05 to 1.15 ns at SS) did not fit one stage of 0.879 ns.
+     - high
+     - The product takes stages P and M, the policer has eight stages and forwarding covers distances 2 to 6
+       (specification, Pipeline and Forwarding).
+     - placed timing of the policer at SS, and bench run ``test=hazard`` at distances 1 to 9
+   * - R6
+     - With the packer between policers 1 and 2, its 258 outputs could not reach the west half of the south
+       edge.
+     - high
+     - The packer sits at the west end beside the top's west region, and the extension-word pins lie below it
+       (specification, Floorplan).
+     - the floorplan checker on pin sides, and global routing of the top
+   * - R7
+     - The SRAM Liberty's placeholder energy (1.345 pJ per edge, about 5.9 mW at 1.1 GHz) plus the 2.0 mW per
+       memory of the specification counted each memory at about 8 mW.
+     - high
+     - Sign-off is given a run-time copy of the memory view without its power tables, so 2.0 mW is each
+       memory's whole power (specification, Power).
+     - sign-off's power and drop checks at each level
+   * - R8
+     - With the clock tree frozen for B0, each of a policer's 640 SRAM inputs would need a hold buffer for the
+       extra 5 ps, about 2.7% of its instances before any slew repair.
+     - medium
+     - The SRAM clock pins are tapped early for 15 ps of hold slack, and A0 repairs slew with a 20% margin and
+       hold with a 5 ps margin (specification, Timing).
+     - the B0 ECO instance count of each level
+   * - R9
+     - Input color 3 on a descriptor with no meter enabled went out as received.
+     - low
+     - Code 3 is made red at the input register (interface, Descriptor).
+     - bench run ``test=color``
+   * - R10
+     - With fewer than 16 profiles, a profile number could name a missing profile.
+     - low
+     - Such a number reads as a profile of zeros (specification, Profiles). With ``N_PROFILES`` = 16 no 4-bit
+       number lies outside the table, so the case cannot arise in this build.
+     - none in this build, as stated
+   * - R11
+     - Case analysis of ``scan_en`` = 1 holds every clock gate's test enable at 1, so the flow would leave gated
+       registers untimed.
+     - low
+     - The flow's constraints leave ``scan_en`` free, and sign-off's modes hold it by case analysis
+       (specification, Clocks and modes).
+     - sign-off's shift mode at every level
+   * - R12
+     - Rows under 14 um beside macros and partitions get no taps from the stock insertion.
+     - low
+     - The flow taps those rows by its own script (specification, Floorplan).
+     - sign-off's placement check and the early run at every level
+   * - R13
+     - The output budget seemed to leave out the clock insertion delay to the output registers.
+     - low
+     - None needed, because port budgets count from the mean clock arrival at the port registers, which are the
+       top's own.
+     - sign-off's clocks and slack checks at the top
+   * - R14
+     - The bump grid behind the top's drop figure is not in the statement of work.
+     - low
+     - The integration notes state it as a condition on the chip.
+     - the integration notes
+   * - S1
+     - An update whose write lands at the edge where the stamp crosses a half-wrap boundary had its age
+       overwritten with 0 while the others incremented, so a hit 4,159 ticks later took 63 ticks instead of
+       4,095.
+     - high
+     - W compares its stamp with the stamp entering R at that edge, not the one in R (specification, Age rule).
+     - bench run ``test=age``
+   * - S2
+     - The idle partition still saw ``cfg_req`` high in the cycle after its ``cfg_ack`` and could run a bucket
+       write twice, and a cancel after ``presetn`` had no way to reach the partition.
+     - high
+     - One command per rise of ``cfg_req``, exactly one ``cfg_ack`` per command, and an early fall cancels the
+       command and is still answered by one ``cfg_ack`` (specification, Configuration port).
+     - bench runs ``test=apb`` and ``test=reset``
+   * - S3
+     - After ``rst_n`` the stamp restarts while the SRAM keeps the stored times, so the first update of a meter
+       had an arbitrary elapsed time.
+     - medium
+     - ``rst_n`` sets every age to 3, so the first update of a retained meter takes 4,095 ticks (interface,
+       Meters and Resets).
+     - bench run ``test=reset``
+   * - S4
+     - A meter with CBS above 4,095 x CIR lost tokens when idle for more than 4,095 ticks, so conforming
+       packets turned yellow, and the reference model shared the same clamp.
+     - medium
+     - A profile commit is refused unless CBS <= 4095 x CIR and PBS <= 4095 x PIR, under which the clamp changes
+       no result (interface, Meters).
+     - bench run ``test=apb``, with the model's unclamped arithmetic
