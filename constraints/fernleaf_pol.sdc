@@ -45,12 +45,12 @@ set_output_delay {*}$apb_side -max 2500 [get_ports {apb_prdata* apb_pready apb_p
 set_output_delay {*}$apb_side -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # scan ports
-# Chain 20 shifts on pclk and the others on clk. Outside shift the pins only have to reach the partitions'
-# own scan pins, so no time is given to the outside.
+# Chain 20 shifts on pclk and the others on clk. Outside shift the scan pins carry nothing, and 100 ps
+# outside the block keeps them constrained without limiting the functional paths.
 if {$sdc_mode eq "shift"} {
     set scan_budget 4000
 } else {
-    set scan_budget 0
+    set scan_budget 100
 }
 set clk_scan_inputs [get_ports scan_en]
 set clk_scan_outputs {}
