@@ -30,7 +30,7 @@ from a second one.
      - The ``clk`` side captures address and data on the rise of the synchronized request and cancels on an
        early fall. The minimum ``presetn`` length covers the return to rest (specification, APB bridge and
        configuration master, Reset tree).
-     - bench run ``test=reset``
+     - bench run ``test=preset``
    * - R3
      - A range command that met full load could neither time out cleanly nor say how far it got, and the winner
        between a slot and the timeout in one cycle was undefined.
@@ -75,13 +75,13 @@ from a second one.
      - Input color 3 on a descriptor with no meter enabled went out as received.
      - low
      - Code 3 is made red at the input register (interface, Descriptor).
-     - bench run ``test=color``
+     - bench run ``test=color3``
    * - R10
      - With fewer than 16 profiles, a profile number could name a missing profile.
      - low
-     - Such a number reads as a profile of zeros (specification, Profiles). With ``N_PROFILES`` = 16 no 4-bit
-       number lies outside the table, so the case cannot arise in this build.
-     - none in this build, as stated
+     - Such a number reads as a profile of zeros (specification, Profiles). The table holds 8 profiles, so
+       numbers 8 to 15 take this path.
+     - bench run ``test=apb``
    * - R11
      - Case analysis of ``scan_en`` = 1 holds every clock gate's test enable at 1, so the flow would leave gated
        registers untimed.
@@ -118,7 +118,7 @@ from a second one.
      - high
      - One command per rise of ``cfg_req``, exactly one ``cfg_ack`` per command, and an early fall cancels the
        command and is still answered by one ``cfg_ack`` (specification, Configuration port).
-     - bench runs ``test=apb`` and ``test=reset``
+     - bench runs ``test=apb`` and ``test=preset``
    * - S3
      - After ``rst_n`` the stamp restarts while the SRAM keeps the stored times, so the first update of a meter
        had an arbitrary elapsed time.
@@ -132,4 +132,4 @@ from a second one.
      - medium
      - A profile commit is refused unless CBS <= 4095 x CIR and PBS <= 4095 x PIR, under which the clamp changes
        no result (interface, Meters).
-     - bench run ``test=apb``, with the model's unclamped arithmetic
+     - bench run ``test=burst``, with the model's unclamped arithmetic

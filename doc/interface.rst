@@ -216,7 +216,7 @@ Meters
 Each meter holds a committed token count TC and a peak token count TP (24 bits each, in bytes), the stamp of
 its last update T (12 bits) and a profile number (4 bits). A profile holds CIR and PIR (20 bits each, in bytes
 per tick), CBS and PBS (24 bits each, in bytes) and a color-blind bit. Each policer partition has its own table
-of 16 profiles, shared by both pipes of that meter class. Every descriptor that enables meter k updates that
+of 8 profiles, shared by both pipes of that meter class. Every descriptor that enables meter k updates that
 meter as follows, in the order in which descriptors are taken, with the descriptor's stamp S, length L and
 input color C.
 
@@ -467,7 +467,7 @@ that samples it high again.
        the reset (E = 4095 at its next update). The stamp restarts from 0
    * - ``presetn``
      - 8 ``pclk`` cycles, with ``clk`` running
-     - ``apb_pready`` is low from the second ``pclk`` edge after ``presetn`` falls, and no transfer is taken. The
+     - ``apb_pready`` is low from the third ``pclk`` edge after ``presetn`` falls, and no transfer is taken. The
        ``clk`` domain and the traffic are not affected
      - a transfer cut by the reset has taken effect wholly or not at all, except that a bucket write stops
        before its next index, so that the indices before it stay written

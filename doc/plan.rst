@@ -31,7 +31,7 @@ Levels
      - none
 
 The policer is hardened once and placed four times. It has no instance parameter, and the top decides which
-meter index each copy receives. ``N_PROFILES`` sets the size of its profile table and is 16. SRAMs, clock gates
+meter index each copy receives. ``N_PROFILES`` sets the size of its profile table and is 8. Each profile costs about 270 cells, and 8 profiles bring the partition nearest its estimate of 24,000 cells (24,489 at the first synthesis, against 26,684 with 16). SRAMs, clock gates
 and synchronizers sit behind the wrappers ``fp_sram_128x64``, ``fp_clock_gate`` and ``fp_sync``.
 
 Data flow and latency

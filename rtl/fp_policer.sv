@@ -1,5 +1,5 @@
 module fp_policer #(
-    parameter int N_PROFILES = 16
+    parameter int N_PROFILES = 8
 ) (
     input  logic        clk,
     input  logic        rst_n,
