@@ -62,13 +62,23 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=hazard +seed=2",
+      "+test=age +seed=3",
+      "+test=apb +seed=4",
+      "+test=timeout +seed=5",
+      "+test=reset +seed=6",
+      "+test=preset +seed=7",
+      "+test=color3 +seed=8",
+      "+test=burst +seed=9"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/fp_ref_model.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "fp_policer",
+    "fp_packer"
   ],
   "platform": "asap7",
   "flow": {

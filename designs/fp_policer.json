@@ -49,7 +49,15 @@
     "inc": [],
     "instance": "dut.u_pol0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=hazard +seed=2",
+      "+test=age +seed=3",
+      "+test=apb +seed=4",
+      "+test=timeout +seed=5",
+      "+test=reset +seed=6",
+      "+test=preset +seed=7",
+      "+test=color3 +seed=8",
+      "+test=burst +seed=9"
     ]
   },
   "spec": "doc/plan.rst",
