@@ -2,7 +2,7 @@
 set block_build [expr {[info exists ::env(BLOCK_BUILD)] ? $::env(BLOCK_BUILD) : "build"}]
 set block_lefs [list $block_build/fp_policer/fp_policer.lef $block_build/fp_packer/fp_packer.lef]
 set block_libs [list $block_build/fp_policer/fp_policer_place_ss.lib $block_build/fp_packer/fp_packer_place_ss.lib]
-set block_sizes {fp_policer {137.268 102.6} fp_packer {48.6 61.56}}
+set block_sizes {fp_policer {132.732 99.36} fp_packer {48.6 68.04}}
 set policer_size [dict get $block_sizes fp_policer]
 set packer_size [dict get $block_sizes fp_packer]
 set write_views 0
@@ -19,7 +19,8 @@ set macro_grid {0.432 2.16}
 set partition_y $south_band
 set partition_top [expr {$partition_y + [lindex $policer_size 1]}]
 set packer_x [expr {1.08 + $west_region}]
-set packer_y [expr {$partition_top - [lindex $packer_size 1]}]
+# the packer's north edge meets the policers' to within the 2.16 um corner grid
+set packer_y [expr {floor(($partition_top - [lindex $packer_size 1]) / 2.16 + 1e-9) * 2.16}]
 set macros [list [list u_pack $packer_x $packer_y R0]]
 set policer_x {}
 set west_edge [expr {$packer_x + [lindex $packer_size 0]}]

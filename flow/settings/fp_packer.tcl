@@ -1,8 +1,8 @@
 # floorplan
 # The width carries the 460 data pins of the north edge, and the height holds the first synthesis at 58 %
-# (1,550 um2 of placed cells with taps). The top's grid of 2.16 um sets the row count.
+# (1,749 um2 of placed cells with taps). The top's grid of 2.16 um sets the row count.
 set core_sites 860
-set core_rows 216
+set core_rows 240
 set core_area [list 1.08 2.16 [expr {1.08 + $core_sites * 0.054}] [expr {2.16 + $core_rows * 0.27}]]
 set die_area [list 0 0 [expr {[lindex $core_area 2] + 1.08}] [expr {[lindex $core_area 3] + 1.08}]]
 set die_width [lindex $die_area 2]
@@ -62,3 +62,4 @@ set sync_first_stage *stage1*
 
 # picture
 set picture_width 200
+

@@ -1,7 +1,7 @@
 # floorplan
-# The core holds the first synthesis at 53 %: 4,860 um2 of placed cells with taps and 2,247 um2 of memories.
-set core_sites 2502
-set core_rows 368
+# The core holds the first synthesis at 53 %: 4,395 um2 of placed cells with taps and 2,247 um2 of memories.
+set core_sites 2418
+set core_rows 356
 set core_area [list 1.08 2.16 [expr {1.08 + $core_sites * 0.054}] [expr {2.16 + $core_rows * 0.27}]]
 set die_area [list 0 0 [expr {[lindex $core_area 2] + 1.08}] [expr {[lindex $core_area 3] + 1.08}]]
 set die_width [lindex $die_area 2]
@@ -98,3 +98,4 @@ set sync_first_stage *stage1*
 
 # picture
 set picture_width 560
+
