@@ -7,6 +7,11 @@ synth = "build/fp_packer/1_synth.v"
 def = "build/fp_packer/final.def"
 gds = "build/fp_packer/final.gds"
 
+# the bench runs the packer where it stands, beside the policers and their memories
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fp_packer_func.sdc"]

@@ -1,0 +1,75 @@
+Runs
+====
+
+One row per level and run. Slack is worst setup slack at SS in ``func`` with 5% derates and 30 ps of setup
+uncertainty, hold the worst hold slack, and area the placed cell area with taps plus macros. A dash marks a
+figure that the stage reached does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - trial, 16 profiles
+     - ``fp_policer``
+     - placement, ideal clocks
+     - +55.6
+     - 0
+     - ``-``
+     - ``-``
+     - ``-``
+     - 4,924 + 2,247
+   * - trial, 16 profiles
+     - ``fp_packer``
+     - placement, ideal clocks
+     - +108.3
+     - 0
+     - ``-``
+     - ``-``
+     - ``-``
+     - 1,538
+   * - trial, 16 profiles
+     - ``fernleaf_pol``
+     - placement, ideal clocks
+     - +136.5
+     - 0
+     - ``-``
+     - ``-``
+     - ``-``
+     - 1,203 + 59,327
+   * - trial, 8 profiles
+     - ``fp_policer``
+     - placement, ideal clocks
+     - +52.7
+     - 0
+     - ``-``
+     - ``-``
+     - ``-``
+     - 4,424 + 2,247
+   * - trial, 8 profiles
+     - ``fp_packer``
+     - placement, ideal clocks
+     - +124.2
+     - 0
+     - ``-``
+     - ``-``
+     - ``-``
+     - 1,743
+   * - trial, 8 profiles
+     - ``fernleaf_pol``
+     - placement, ideal clocks
+     - +49.4
+     - 0
+     - ``-``
+     - ``-``
+     - ``-``
+     - 1,097 + 56,060
+
+The records: 2026-12-25-trial.rst.
