@@ -1,0 +1,132 @@
+Fernleaf-POL verification
+=========================
+
+The testbench ``fernleaf_pol_tb`` drives ``fernleaf_pol`` at its ports only and compares every output with the
+reference model ``fp_ref_model``, which is written from the Fernleaf-POL interface and the Fernleaf-POL
+specification. The model applies the meter update of the interface (Meters) to each meter in the order in which
+descriptors are taken, without forwarding. Elapsed ticks are exact below 4,096 and 4095 otherwise, and 4095 for
+a meter not updated since ``rst_n``. It also holds the profiles with their burst bounds, the class table, the
+tag, K and the stamp, and computes the CRC-16 bit by bit. Its own start checks the CRC of "123456789" (0x29B1)
+and that a burst of 18,000 separates the clamped arithmetic from the unclamped one.
+
+Checking
+--------
+
+From the edge at which the first ``rst_n`` has acted, both ``extN_vld`` and both words, CRC included, are
+compared in every ``clk`` cycle, and ``extN_data`` must hold its last words (zero after ``rst_n``) while
+``extN_vld`` is 0. Every APB response and read value is checked. ``apb_prdata`` must be 0 except in the
+completion of a read, ``apb_pslverr`` may be 1 only with ``apb_pready``, and a transfer that crosses to ``clk``
+must have two wait states. ``scan_out`` is not checked. Outputs are sampled 10 ps before each rising edge and
+inputs change at the falling edge, so the same bench runs on RTL and on zero-delay netlists, four-state or from
+random states. Every meter in use is initialized with a bucket write after reset.
+
+Where the interface leaves an outcome open, the model keeps every allowed outcome and requires at least one to
+agree with all that is seen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Allowed outcomes
+     - Check
+   * - bucket write or read against descriptors on its meter
+     - any idle slot of its pipe and class from two cycles before the setup edge to the completion edge
+     - candidate meter states, one per possible slot, filtered by every color seen. A read must match some
+       state at some idle slot
+   * - update time of a bucket write
+     - the stamp of its slot
+     - an interval of stamps per candidate, split into exact outcomes at the next update
+   * - profile commit against descriptors
+     - old or new profile, whole, for descriptors taken between setup and completion
+     - per meter, one switch point after which every update uses the new profile
+   * - class table or tag write
+     - old or new entry for descriptors taken between setup and completion
+     - one switch edge for both pipes, narrowed by every word seen
+   * - TICK write
+     - the new K from one edge between setup and completion
+     - stamp sequences per switch edge, resolved by the next word
+   * - STAMP read
+     - the stamp of a cycle within the transfer
+     - a deferred check against the stamps of those cycles
+   * - transfer cut by ``presetn``
+     - wholly or not at all, and a bucket write stops before its next index
+     - the register reads back as old or new, BKT_STATUS as unchanged (cut in the first two ``pclk`` cycles),
+       zero or cancelled with the first index not applied, and no stale effect on the meters
+   * - APB transfer around ``rst_n``
+     - served or PSLVERR as the interface gives (Resets)
+     - a setup within 4 ``pclk`` cycles of edge e, or 1 to 8 ``pclk`` cycles after the rise, may be either. A
+       read served before the rise returns the old or the reset value
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+     - Review rows
+   * - ``test=workload``
+     - both pipes at full rate for 12,000 cycles, random enables, colors, lengths and profiles (blind, zero
+       rate, high rate), hot meters, with class-table, tag and profile writes and bucket reads and writes under
+       load. It prints the throughput of the lower pipe and the latency, which must be 17 for every descriptor,
+       and gives the activity for power
+     - R5, R7
+   * - ``test=hazard``
+     - six hits at distances 1 to 9 on one meter per pipe and class, for all 16 enable patterns, both pipes
+     - R5
+   * - ``test=age``
+     - K = 0. Updates in each of the last eight cycles before a half-wrap boundary, each with a hit 4,094,
+       4,095, 4,096 and 4,097 ticks later, pairs of hits 6 and 7 apart across a boundary, and updates landing
+       as the stamp crosses a boundary followed by 4,096, 4,159, 5,000 and 6,143 idle ticks
+     - R1, S1
+   * - ``test=apb``
+     - every register with reserved bits, unlisted units and words, read-only and write-only errors, commits
+       at and beyond the burst bounds and above the table, profile numbers 8 to 15 in traffic, bucket writes,
+       reads and range commands in idle slots, a last index below the first, a bucket write made empty and hit
+       one tick later in the only idle slot, a bucket write under traffic on its meter followed at once by
+       another access, table writes and commits under full load, K = 2 and 7 with STAMP reads
+     - R4, R10, S2
+   * - ``test=timeout``
+     - a range write of ten indices under full load on its pipe and class, four indices written in early
+       slots, the fifth in the last of its 65,536 cycles, the sixth timing out with a slot one cycle too late,
+       with BKT_STATUS and every meter checked
+     - R3
+   * - ``test=reset``
+     - ``rst_n`` alone at its minimum during full traffic and a write, with an access in the first ``pclk``
+       cycle after it, a longer ``rst_n`` with transfers inside it, ``rst_n`` during a read, both resets
+       together, the exact drop window and which dropped descriptors still update their meters, and E = 4095
+       at the first update of retained meters
+     - S3
+   * - ``test=preset``
+     - ``presetn`` at its minimum in each ``pclk`` cycle of a register write, a read and a bucket write
+       waiting for a slot under full load, each followed at once by a write elsewhere, with read-back of every
+       register and meter involved
+     - R2, S2
+   * - ``test=color3``
+     - input color code 3 with and without meters, on color-aware and blind profiles, with remark and drop
+       entries
+     - R9
+   * - ``test=burst``
+     - CIR 1, PIR 2, CBS and PBS 4,095 accepted, 18,000 and other values beyond the bounds refused, hits 1,000,
+       9,000 and 18,000 ticks apart, each update also computed without the 4095 clamp
+     - S4
+
+R6, R8, R11, R12, R13 and R14 are covered by the flow and sign-off, not by the testbench. The nine runs take
+about 9 s together in the simulator that sign-off uses.
+
+Weaknesses
+----------
+
+- Candidate states are kept per meter, so correlation between meters is lost: commit switch points are
+  per meter, and so is the index order of a range write.
+- Bucket-read values are matched against any state seen in any idle slot, and do not narrow the meter's own
+  candidates.
+- Cuts by ``presetn`` cover staging registers, reads and bucket writes, not TAG, the class table, a commit or
+  TICK.
+- TICK changes only with traffic paused, and only K = 0, 2 and 7 are run.
+- A bucket write in flight at ``rst_n`` leaves its meters unknown, and the tests do not use them afterwards.
+- The first index of a timed-out range cannot be timed exactly from the ports, so the timeout run is exact for
+  the later indices only.
+- Branch coverage has not been measured yet. Line coverage of the RTL by the simulator's own count was about
+  99%.
