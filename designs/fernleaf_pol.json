@@ -70,7 +70,8 @@
       "+test=reset +seed=6",
       "+test=preset +seed=7",
       "+test=color3 +seed=8",
-      "+test=burst +seed=9"
+      "+test=burst +seed=9",
+      "+test=handshake +seed=10 +clk_period_ns=2.5"
     ]
   },
   "spec": "doc/plan.rst",

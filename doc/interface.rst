@@ -493,7 +493,7 @@ held until the bridge leaves reset and is then served normally.
 APB transfers
 -------------
 
-The slave follows APB3. Each transfer that crosses to ``clk`` takes at least two wait states. A transfer refused
+The slave follows APB3, and the handshake to ``clk`` works at any ratio of the two clocks. Each transfer that crosses to ``clk`` takes at least two wait states. A transfer refused
 because the ``clk`` domain is in reset may end without wait states.
 ``apb_prdata`` is valid with ``apb_pready`` in a read and is 0 otherwise. Transfers are served one at a time in
 the order given.
