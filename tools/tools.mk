@@ -6,6 +6,9 @@ EQUIV = eqcheck
 
 THREADS ?= 4
 
+# the clock tree stage's options that only this layout tool takes
+export TREE_HOOK := tools/hooks/cts.tcl
+
 # command lines, of which PNR_RUN takes a script and EQUIV_RUN a job file
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
