@@ -12,7 +12,7 @@ BUILD = build/$(LEVEL)
 
 export THREADS
 
-.PHONY: all views synth floorplan pdn gpl place early equivalence constraints check-floorplan synth-all place-all ci-flow ci clean FORCE
+.PHONY: all views route-all final-views cts grt drt final synth floorplan pdn gpl place early equivalence constraints check-floorplan synth-all place-all ci-flow ci clean FORCE
 all: place-all
 
 # sources of each level
@@ -35,6 +35,10 @@ FLOW_floorplan := flow/floorplan.tcl flow/taps.tcl flow/pins.tcl flow/scan_swap.
 FLOW_pdn := flow/pdn.tcl
 FLOW_gpl := flow/gpl.tcl flow/scan_stitch.tcl
 FLOW_place := flow/place.tcl flow/report_place.tcl
+FLOW_cts := flow/cts.tcl flow/report_route.tcl $(TREE_HOOK)
+FLOW_grt := flow/grt.tcl flow/report_route.tcl
+FLOW_drt := flow/drt.tcl flow/report_route.tcl
+FLOW_final := flow/final.tcl flow/report_route.tcl
 ABSTRACTS_fernleaf_pol := $(foreach part,$(PARTITIONS),build/$(part)/$(part).lef build/$(part)/$(part)_place_ss.lib)
 
 SDC_MODES := flow func shift
@@ -119,6 +123,53 @@ build/$(1)/$(1)_place_tt.lib: build/$(1)/5_place.odb flow/views.tcl
 
 build/$(1)/$(1)_place_ff.lib: build/$(1)/5_place.odb flow/views.tcl
 	LEVEL=$(1) BUILD=build/$(1) CORNER=FF $$(PNR_RUN) flow/views.tcl 2>&1 | tee build/$(1)/logs/views_ff.log
+
+build/$(1)/.cts.sha: build/$(1)/5_place.odb $(FLOW_COMMON) $$(FLOW_cts) flow/settings/$(1).tcl \
+    constraints/$(1).sdc constraints/$(1)_func.sdc /opt/signoff/sdc.tcl FORCE
+	$$(call write_stamp,'$$(TOOL_VERSIONS)')
+
+build/$(1)/6_cts.odb: build/$(1)/.cts.sha
+	LEVEL=$(1) BUILD=build/$(1) $$(PNR_RUN) flow/cts.tcl 2>&1 | tee build/$(1)/logs/6_cts.log
+	@$$(call check_log,build/$(1)/logs/6_cts.log)
+
+build/$(1)/.grt.sha: build/$(1)/6_cts.odb $(FLOW_COMMON) $$(FLOW_grt) flow/settings/$(1).tcl \
+    constraints/$(1).sdc constraints/$(1)_func.sdc FORCE
+	$$(call write_stamp,'$$(TOOL_VERSIONS)')
+
+build/$(1)/7_grt.odb: build/$(1)/.grt.sha
+	LEVEL=$(1) BUILD=build/$(1) $$(PNR_RUN) flow/grt.tcl 2>&1 | tee build/$(1)/logs/7_grt.log
+	@$$(call check_log,build/$(1)/logs/7_grt.log)
+
+build/$(1)/.drt.sha: build/$(1)/7_grt.odb $(FLOW_COMMON) $$(FLOW_drt) flow/settings/$(1).tcl \
+    constraints/$(1).sdc constraints/$(1)_func.sdc FORCE
+	$$(call write_stamp,'$$(TOOL_VERSIONS)')
+
+build/$(1)/8_drt.odb: build/$(1)/.drt.sha
+	LEVEL=$(1) BUILD=build/$(1) $$(PNR_RUN) flow/drt.tcl 2>&1 | tee build/$(1)/logs/8_drt.log
+	@$$(call check_log,build/$(1)/logs/8_drt.log)
+
+build/$(1)/.final.sha: build/$(1)/8_drt.odb $(FLOW_COMMON) $$(FLOW_final) flow/settings/$(1).tcl \
+    constraints/$(1).sdc constraints/$(1)_func.sdc FORCE
+	$$(call write_stamp,'$$(TOOL_VERSIONS)')
+
+build/$(1)/final.odb: build/$(1)/.final.sha
+	LEVEL=$(1) BUILD=build/$(1) $$(PNR_RUN) flow/final.tcl 2>&1 | tee build/$(1)/logs/9_final.log
+	@$$(call check_log,build/$(1)/logs/9_final.log)
+
+build/$(1)/final.gds build/$(1)/final.lef build/$(1)/final.spef: build/$(1)/final.odb
+	@test -f $$@ || { echo "$$@ was not written by the final stage of $(1)"; exit 1; }
+
+build/$(1)/final_ss.lib: build/$(1)/final.odb build/$(1)/final.spef
+	LEVEL=$(1) BUILD=build/$(1) CORNER=SS $$(PNR_RUN) flow/final.tcl 2>&1 | tee build/$(1)/logs/final_view_ss.log
+	@$$(call check_log,build/$(1)/logs/final_view_ss.log)
+
+build/$(1)/final_tt.lib: build/$(1)/final.odb build/$(1)/final.spef
+	LEVEL=$(1) BUILD=build/$(1) CORNER=TT $$(PNR_RUN) flow/final.tcl 2>&1 | tee build/$(1)/logs/final_view_tt.log
+	@$$(call check_log,build/$(1)/logs/final_view_tt.log)
+
+build/$(1)/final_ff.lib: build/$(1)/final.odb build/$(1)/final.spef
+	LEVEL=$(1) BUILD=build/$(1) CORNER=FF $$(PNR_RUN) flow/final.tcl 2>&1 | tee build/$(1)/logs/final_view_ff.log
+	@$$(call check_log,build/$(1)/logs/final_view_ff.log)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -130,6 +181,10 @@ build/%.def: build/%.odb
 # timing views of the placed partitions at every corner, for the top's early sign-off
 views: $(foreach part,$(PARTITIONS),$(foreach corner,ss tt ff,build/$(part)/$(part)_place_$(corner).lib))
 
+# the partitions routed to GDS, with their final views at every corner
+route-all: $(foreach part,$(PARTITIONS),build/$(part)/final.gds build/$(part)/final.def)
+final-views: $(foreach part,$(PARTITIONS),$(foreach corner,ss tt ff,build/$(part)/final_$(corner).lib))
+
 # one level at a time, LEVEL=fp_policer by default
 synth: $(BUILD)/1_synth.v
 constraints: $(BUILD)/reports/synth_sta.rpt
@@ -138,6 +193,10 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 gpl: $(BUILD)/4_gpl.odb
 place: $(BUILD)/5_place.odb
+cts: $(BUILD)/6_cts.odb
+grt: $(BUILD)/7_grt.odb
+drt: $(BUILD)/8_drt.odb
+final: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/final.lef
 
 # the DEF for signoff run signoff/LEVEL.toml --early
 early: $(BUILD)/5_place.def

@@ -73,19 +73,24 @@ Runs
        and gives the activity for power
      - R5, R7
    * - ``test=hazard``
-     - six hits at distances 1 to 9 on one meter per pipe and class, for all 16 enable patterns, both pipes
+     - six hits at distances 1 to 9 on one meter per pipe and class, for all 16 enable patterns, both pipes,
+       then two rounds with large random token counts (every bit from 18 to 23 set in turn) and no refill,
+       with every hazard meter read back exactly
      - R5
    * - ``test=age``
      - K = 0. Updates in each of the last eight cycles before a half-wrap boundary, each with a hit 4,094,
        4,095, 4,096 and 4,097 ticks later, pairs of hits 6 and 7 apart across a boundary, and updates landing
-       as the stamp crosses a boundary followed by 4,096, 4,159, 5,000 and 6,143 idle ticks
+       as the stamp crosses a boundary followed by 4,096, 4,159, 5,000 and 6,143 idle ticks. Then every meter
+       of every class and pipe is written empty and hit once 20 cycles later (exact elapsed time, red) and once
+       after two boundaries (clamped, green)
      - R1, S1
    * - ``test=apb``
      - every register with reserved bits, unlisted units and words, read-only and write-only errors, commits
        at and beyond the burst bounds and above the table, profile numbers 8 to 15 in traffic, bucket writes,
        reads and range commands in idle slots, a last index below the first, a bucket write made empty and hit
        one tick later in the only idle slot, a bucket write under traffic on its meter followed at once by
-       another access, table writes and commits under full load, K = 2 and 7 with STAMP reads
+       another access, table writes and commits under full load, K = 2 and 7 with STAMP reads, and transfers
+       back to back (write and read-back of every read-write word, commits of every profile in every unit)
      - R4, R10, S2
    * - ``test=timeout``
      - a range write of ten indices under full load on its pipe and class, four indices written in early
@@ -101,7 +106,8 @@ Runs
    * - ``test=preset``
      - ``presetn`` at its minimum in each ``pclk`` cycle of a register write, a read and a bucket write
        waiting for a slot under full load, each followed at once by a write elsewhere, with read-back of every
-       register and meter involved
+       register and meter involved, and a waiting bucket write cancelled in each policer with its BKT_STATUS
+       read back
      - R2, S2
    * - ``test=color3``
      - input color code 3 with and without meters, on color-aware and blind profiles, with remark and drop
@@ -111,9 +117,15 @@ Runs
      - CIR 1, PIR 2, CBS and PBS 4,095 accepted, 18,000 and other values beyond the bounds refused, hits 1,000,
        9,000 and 18,000 ticks apart, each update also computed without the 4095 clamp
      - S4
+   * - ``test=handshake``
+     - the back-to-back transfers of ``test=apb`` with ``clk`` at 2.5 ns, slower than ``pclk``, where the
+       bridge must wait for the synchronized acknowledge to fall before its next request
+     - S2
 
-R6, R8, R11, R12, R13 and R14 are covered by the flow and sign-off, not by the testbench. The nine runs take
-about 9 s together in the simulator that sign-off uses.
+R6, R8, R11, R12, R13 and R14 are covered by the flow and sign-off, not by the testbench. The ten runs take
+about 10 s together in the simulator that sign-off uses. All but ``test=handshake`` run ``clk`` at 0.909 ns.
+One mutant is known to change no output: reading all four banks of a pipe at once, where only the bank that
+the index selects is used.
 
 Weaknesses
 ----------

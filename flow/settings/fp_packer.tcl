@@ -63,3 +63,25 @@ set sync_first_stage *stage1*
 # picture
 set picture_width 200
 
+# clock tree, routing and final stages
+set timing_corners {SS FF}
+set hold_margin 5
+
+# clock tree
+set clock_wire_layer M5
+set clock_routing_layers M4-M6
+set clock_max_skew 30
+set tree_setup_margin 20
+set sram_clock_pins {}
+
+# global route
+set routing_adjustments {M2-M6 0.25}
+set route_setup_margin 30
+
+# detailed route
+set route_layers {M2 M6}
+set pin_column_blockage_layer ""
+
+# fill and stream out
+set filler_masters {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set abstract_masters {}

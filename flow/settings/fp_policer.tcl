@@ -99,3 +99,37 @@ set sync_first_stage *stage1*
 # picture
 set picture_width 560
 
+# clock tree, routing and final stages
+set timing_corners {SS FF}
+set hold_margin 5
+
+# clock tree
+# The memories' clock pins (25 fF each) leave the register tree. A trunk buffer above the memory row,
+# fed from the root buffer's net, drives one buffer beside each memory, so that their clock comes
+# ahead of the registers' and their inputs keep hold slack without delay cells. The trunk is a
+# BUFx12f because a BUFx24 there, slower on its own input, left 16 ps of that slack against 20.
+set clock_wire_layer M5
+set clock_routing_layers M4-M6
+set clock_max_skew 30
+set tree_setup_margin 20
+set sram_clock_pins {rclk wclk}
+set sram_trunk_buffer BUFx12f_ASAP7_75t_R
+set sram_clock_buffer BUFx12f_ASAP7_75t_R
+set sram_clock_depth 1
+set sram_hold_floor 15
+
+# global route
+# Over the memories only M6 runs east to west, and at the edges of the memory row it overflowed
+# with the usual reserve of 0.25 (8 gcell edges) and of 0.15 (2), so it keeps 0.1.
+set routing_adjustments {M2-M5 0.25 M6 0.1}
+# The global routes read the refill paths 12 ps slower than the tree's estimate. Repair aimed at
+# 10 ps left 26 ps after routing, and aimed at 30 ps it left 47 ps for 22 more cells.
+set route_setup_margin 30
+
+# detailed route
+set route_layers {M2 M6}
+set pin_column_blockage_layer M5
+
+# fill and stream out
+set filler_masters {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set abstract_masters {fakeregfile_128x64}

@@ -1,0 +1,143 @@
+source flow/platform.tcl
+set level $::env(LEVEL)
+set build $::env(BUILD)
+source flow/settings/$level.tcl
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$level.sdc"}]
+file mkdir $build/reports
+
+# slow and fast corners in one session, so that repair sees both
+define_corners {*}$timing_corners
+foreach corner $timing_corners {
+    foreach lib $cell_libs($corner) {
+        read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $sram_lib
+}
+read_db $build/5_place.odb
+read_sdc $sdc
+source $rc_script
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+set_dont_use $repair_dont_use
+
+# a buffer between each port and the logic, kept through the repairs
+set block [ord::get_db_block]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+        continue
+    }
+    set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {[llength $cells] && [llength [lsearch -all -inline -not -regexp $cells {^(BUF|INV|HB)}]]} {
+        lappend port_buffers [insert_buffer -buffer_cell $buffer_master -net [get_nets [$net getName]] \
+            -buffer_name port_buffer -net_name port]
+    }
+}
+if {[llength $port_buffers]} {
+    set_dont_touch $port_buffers
+}
+
+# memories leave the tree until it is built
+set memories {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend memories $inst
+        foreach pin $sram_clock_pins {
+            [$inst findITerm $pin] disconnect
+        }
+    }
+}
+
+# options that only this tree builder takes come from its hook
+set tree_options {}
+if {[info exists ::env(TREE_HOOK)]} {
+    source $::env(TREE_HOOK)
+}
+clock_tree_synthesis {*}$tree_options
+report_cts -out_file $build/reports/cts_tree.rpt
+
+# memory clock branch at the tap depth
+if {[llength $memories]} {
+    set dbu [$block getDefUnits]
+    set tap_net [[$block findBTerm clk] getNet]
+    for {set depth 0} {$depth < $sram_clock_depth} {incr depth} {
+        foreach iterm [$tap_net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                set tap_net [[[$iterm getInst] findITerm Y] getNet]
+                break
+            }
+        }
+    }
+    set load_pins {}
+    set pin_x {}
+    set pin_y {}
+    foreach inst $memories {
+        foreach pin $sram_clock_pins {
+            set iterm [$inst findITerm $pin]
+            $iterm connect $tap_net
+            lappend load_pins [get_pins [$inst getName]/$pin]
+            set box [$iterm getBBox]
+            lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            lappend pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        }
+    }
+    set trunk_x [expr {([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x]) / 2}]
+    set trunk_y [tcl::mathfunc::max {*}$pin_y]
+    insert_buffer -buffer_cell $sram_trunk_buffer -load_pins $load_pins -location [list $trunk_x $trunk_y] \
+        -buffer_name sram_clock_trunk -net_name sram_clock_trunk
+    foreach inst $memories {
+        set load_pins [lmap pin $sram_clock_pins {get_pins [$inst getName]/$pin}]
+        set box [[$inst findITerm [lindex $sram_clock_pins 0]] getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        insert_buffer -buffer_cell $sram_clock_buffer -load_pins $load_pins -location $location \
+            -buffer_name sram_clock_buffer -net_name sram_clock
+    }
+}
+
+# port budgets against the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# memory inputs before any hold repair
+set sram_hold {}
+if {[llength $memories]} {
+    set sram_inputs [get_pins -of_objects [get_cells [lmap inst $memories {$inst getName}]] -filter "direction == input"]
+    foreach pin $sram_inputs {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "INF" && ($sram_hold eq "" || $slack < $sram_hold)} {
+            set sram_hold $slack
+        }
+    }
+}
+
+# design and timing repair at both corners, then legal rows
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $tree_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+file delete $build/reports/check_placement_cts.rpt
+set placement_legal [expr {![catch {check_placement -verbose -report_file_name $build/reports/check_placement_cts.rpt}]}]
+estimate_parasitics -placement
+
+write_db $build/6_cts.odb
+write_def $build/6_cts.def
+
+# figures and faults of the stage
+set stage cts
+set faults {}
+if {$sram_hold ne ""} {
+    if {$sram_hold < $sram_hold_floor} {
+        lappend faults [format "memory inputs have %.1f ps of hold slack before repair, under %s ps" $sram_hold $sram_hold_floor]
+    }
+    set stage_lines [list \
+        [format "memory hold      %.1f ps before repair" $sram_hold] \
+        "memory clock     [llength $memories] memories from [$tap_net getName]"]
+} else {
+    set stage_lines {}
+}
+source flow/report_route.tcl

@@ -1,0 +1,134 @@
+# set by the calling stage: stage, placement_legal, faults, stage_lines
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set memory_names {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend memory_names [$inst getName]
+    }
+}
+
+# figures in the flow's mode, as repaired, and in the functional mode
+# Clock arrival at the registers is taken midway between early and late, as the port budgets take it.
+proc stage_figures {register_pins} {
+    set figures {}
+    foreach corner $::timing_corners {
+        set scene [sta::find_scene $corner]
+        dict set figures setup_$corner [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+        dict set figures tns_$corner [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
+        dict set figures hold_$corner [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+        set arrivals {}
+        foreach pin $register_pins {
+            with_output_to_variable text {report_arrival -scene $corner -digits 2 $pin}
+            if {[regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+                lappend arrivals [expr {($early + $late) / 2}]
+            }
+        }
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        dict set figures latency_$corner [list [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+    }
+    return $figures
+}
+
+set register_pins {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_name $cell] ni $memory_names && ![string match ICG* [get_name [get_lib_cells -of_objects $cell]]]} {
+        lappend register_pins $pin
+    }
+}
+
+# clock nets from the port through buffers, inverters and gates
+set clock_nets {}
+set frontier [list [[$block findBTerm clk] getNet]]
+while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+        lappend clock_nets $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    set frontier $next
+}
+set clock_slew 0.0
+foreach net $clock_nets {
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        set clock_slew [expr {max($clock_slew, [get_property $pin slew_max])}]
+    }
+}
+if {$clock_slew > 100} {
+    lappend faults [format "clock slew of %.1f ps over 100 ps" $clock_slew]
+}
+
+set flow_figures [stage_figures $register_pins]
+read_sdc constraints/${level}_func.sdc
+set func_figures [stage_figures $register_pins]
+foreach {mode figures} [list flow $flow_figures func $func_figures] {
+    foreach check {setup_SS hold_SS hold_FF} {
+        if {[dict get $figures $check] < 0} {
+            lappend faults [format "%s slack of %.1f ps in the %s mode" [string map {_ " "} $check] [dict get $figures $check] $mode]
+        }
+    }
+}
+
+# cells with taps, without fill, and the SLVT share
+set cells 0
+set slvt_cells 0
+set cell_um2 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![regexp $filler_pattern [$master getName]]} {
+        incr cells
+        set cell_um2 [expr {$cell_um2 + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[string match *_SL [$master getName]]} {
+            incr slvt_cells
+        }
+    }
+}
+
+if {!$placement_legal} {
+    lappend faults "check_placement reports faults in $build/reports/check_placement_$stage.rpt"
+}
+
+set report_file $build/reports/$stage.rpt
+set report [open $report_file w]
+puts $report "level            $level"
+foreach {mode figures} [list flow $flow_figures func $func_figures] {
+    puts $report [format "setup SS         %.1f ps, total %.1f ps (%s)" [dict get $figures setup_SS] [dict get $figures tns_SS] $mode]
+    puts $report [format "hold SS, FF      %.1f ps, %.1f ps (%s)" [dict get $figures hold_SS] [dict get $figures hold_FF] $mode]
+}
+foreach corner $timing_corners {
+    lassign [dict get $func_figures latency_$corner] early mean late
+    puts $report [format "clock %s         latency %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
+        $corner $early $late $mean [expr {$late - $early}]]
+}
+puts $report [format "clock slew       %.1f ps at most" $clock_slew]
+foreach line $stage_lines {
+    puts $report $line
+}
+puts $report [format "cells            %d, %.1f um2 with taps, %.1f %% SLVT" $cells $cell_um2 [expr {100.0 * $slvt_cells / $cells}]]
+puts $report "faults           [llength $faults]"
+foreach fault $faults {
+    puts $report "  $fault"
+}
+puts $report ""
+close $report
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report_file
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report_file
+report_cell_usage >> $report_file
+
+set handle [open $report_file]
+puts [read $handle]
+close $handle
+if {[llength $faults]} {
+    puts stderr "$stage faults: [join $faults {; }]"
+    exit 1
+}
