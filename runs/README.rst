@@ -71,5 +71,23 @@ figure that the stage reached does not give.
      - ``-``
      - ``-``
      - 1,097 + 56,060
+   * - routed, 8 profiles
+     - ``fp_policer``
+     - detailed route and fill
+     - +46.6
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 4,583 + 2,247
+   * - routed, 8 profiles
+     - ``fp_packer``
+     - detailed route and fill
+     - +117.7
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 1,841
 
-The records: 2026-12-25-trial.rst.
+The records: 2026-12-25-trial.rst and 2026-12-25-partitions-routed.rst.
