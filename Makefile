@@ -12,7 +12,7 @@ BUILD = build/$(LEVEL)
 
 export THREADS
 
-.PHONY: all views route-all final-views cts grt drt final synth floorplan pdn gpl place early equivalence constraints check-floorplan synth-all place-all ci-flow ci clean FORCE
+.PHONY: all views route-top route-all final-views cts grt drt final synth floorplan pdn gpl place early equivalence constraints check-floorplan synth-all place-all ci-flow ci clean FORCE
 all: place-all
 
 # sources of each level
@@ -39,7 +39,17 @@ FLOW_cts := flow/cts.tcl flow/report_route.tcl $(TREE_HOOK)
 FLOW_grt := flow/grt.tcl flow/report_route.tcl
 FLOW_drt := flow/drt.tcl flow/report_route.tcl
 FLOW_final := flow/final.tcl flow/report_route.tcl
-ABSTRACTS_fernleaf_pol := $(foreach part,$(PARTITIONS),build/$(part)/$(part).lef build/$(part)/$(part)_place_ss.lib)
+# The top is laid out against the partitions' routed views. BLOCK_VIEW=place takes their placed views, which
+# need no routing.
+BLOCK_VIEW ?= final
+export BLOCK_VIEW
+ifeq ($(BLOCK_VIEW),final)
+ABSTRACTS_fernleaf_pol := $(foreach part,$(PARTITIONS),build/fernleaf_pol/blocks/$(part).lef \
+    build/$(part)/final_ss.lib build/$(part)/final_ff.lib build/$(part)/final.gds)
+else
+ABSTRACTS_fernleaf_pol := $(foreach part,$(PARTITIONS),build/$(part)/$(part).lef build/$(part)/$(part)_place_ss.lib \
+    build/$(part)/$(part)_place_ff.lib)
+endif
 
 SDC_MODES := flow func shift
 
@@ -101,14 +111,14 @@ build/$(1)/3_pdn.odb: build/$(1)/.pdn.sha
 	LEVEL=$(1) BUILD=build/$(1) $$(PNR_RUN) flow/pdn.tcl 2>&1 | tee build/$(1)/logs/3_pdn.log
 	@$$(call check_log,build/$(1)/logs/3_pdn.log)
 
-build/$(1)/.gpl.sha: build/$(1)/3_pdn.odb $(FLOW_COMMON) $$(FLOW_gpl) flow/settings/$(1).tcl constraints/$(1).sdc FORCE
+build/$(1)/.gpl.sha: build/$(1)/3_pdn.odb $(FLOW_COMMON) $$(FLOW_gpl) flow/settings/$(1).tcl constraints/$(1).sdc $$(ABSTRACTS_$(1)) FORCE
 	$$(call write_stamp,'$$(TOOL_VERSIONS)')
 
 build/$(1)/4_gpl.odb: build/$(1)/.gpl.sha
 	LEVEL=$(1) BUILD=build/$(1) $$(PNR_RUN) flow/gpl.tcl 2>&1 | tee build/$(1)/logs/4_gpl.log
 	@$$(call check_log,build/$(1)/logs/4_gpl.log)
 
-build/$(1)/.place.sha: build/$(1)/4_gpl.odb $(FLOW_COMMON) $$(FLOW_place) flow/settings/$(1).tcl constraints/$(1).sdc FORCE
+build/$(1)/.place.sha: build/$(1)/4_gpl.odb $(FLOW_COMMON) $$(FLOW_place) flow/settings/$(1).tcl constraints/$(1).sdc $$(ABSTRACTS_$(1)) FORCE
 	$$(call write_stamp,'$$(TOOL_VERSIONS)')
 
 build/$(1)/5_place.odb: build/$(1)/.place.sha
@@ -125,7 +135,7 @@ build/$(1)/$(1)_place_ff.lib: build/$(1)/5_place.odb flow/views.tcl
 	LEVEL=$(1) BUILD=build/$(1) CORNER=FF $$(PNR_RUN) flow/views.tcl 2>&1 | tee build/$(1)/logs/views_ff.log
 
 build/$(1)/.cts.sha: build/$(1)/5_place.odb $(FLOW_COMMON) $$(FLOW_cts) flow/settings/$(1).tcl \
-    constraints/$(1).sdc constraints/$(1)_func.sdc /opt/signoff/sdc.tcl FORCE
+    constraints/$(1).sdc constraints/$(1)_func.sdc /opt/signoff/sdc.tcl $$(ABSTRACTS_$(1)) FORCE
 	$$(call write_stamp,'$$(TOOL_VERSIONS)')
 
 build/$(1)/6_cts.odb: build/$(1)/.cts.sha
@@ -133,7 +143,7 @@ build/$(1)/6_cts.odb: build/$(1)/.cts.sha
 	@$$(call check_log,build/$(1)/logs/6_cts.log)
 
 build/$(1)/.grt.sha: build/$(1)/6_cts.odb $(FLOW_COMMON) $$(FLOW_grt) flow/settings/$(1).tcl \
-    constraints/$(1).sdc constraints/$(1)_func.sdc FORCE
+    constraints/$(1).sdc constraints/$(1)_func.sdc $$(ABSTRACTS_$(1)) FORCE
 	$$(call write_stamp,'$$(TOOL_VERSIONS)')
 
 build/$(1)/7_grt.odb: build/$(1)/.grt.sha
@@ -141,7 +151,7 @@ build/$(1)/7_grt.odb: build/$(1)/.grt.sha
 	@$$(call check_log,build/$(1)/logs/7_grt.log)
 
 build/$(1)/.drt.sha: build/$(1)/7_grt.odb $(FLOW_COMMON) $$(FLOW_drt) flow/settings/$(1).tcl \
-    constraints/$(1).sdc constraints/$(1)_func.sdc FORCE
+    constraints/$(1).sdc constraints/$(1)_func.sdc $$(ABSTRACTS_$(1)) FORCE
 	$$(call write_stamp,'$$(TOOL_VERSIONS)')
 
 build/$(1)/8_drt.odb: build/$(1)/.drt.sha
@@ -149,7 +159,7 @@ build/$(1)/8_drt.odb: build/$(1)/.drt.sha
 	@$$(call check_log,build/$(1)/logs/8_drt.log)
 
 build/$(1)/.final.sha: build/$(1)/8_drt.odb $(FLOW_COMMON) $$(FLOW_final) flow/settings/$(1).tcl \
-    constraints/$(1).sdc constraints/$(1)_func.sdc FORCE
+    constraints/$(1).sdc constraints/$(1)_func.sdc $$(ABSTRACTS_$(1)) FORCE
 	$$(call write_stamp,'$$(TOOL_VERSIONS)')
 
 build/$(1)/final.odb: build/$(1)/.final.sha
@@ -180,6 +190,14 @@ build/%.def: build/%.odb
 
 # timing views of the placed partitions at every corner, for the top's early sign-off
 views: $(foreach part,$(PARTITIONS),$(foreach corner,ss tt ff,build/$(part)/$(part)_place_$(corner).lib))
+
+# the LEF reader names a library after its file, so each routed abstract is copied under its partition's name
+build/fernleaf_pol/blocks/%.lef: build/%/final.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the top routed to GDS, with the partitions' layouts inside
+route-top: build/fernleaf_pol/final.gds build/fernleaf_pol/final.def
 
 # the partitions routed to GDS, with their final views at every corner
 route-all: $(foreach part,$(PARTITIONS),build/$(part)/final.gds build/$(part)/final.def)

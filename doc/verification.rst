@@ -140,5 +140,10 @@ Weaknesses
 - A bucket write in flight at ``rst_n`` leaves its meters unknown, and the tests do not use them afterwards.
 - The first index of a timed-out range cannot be timed exactly from the ports, so the timeout run is exact for
   the later indices only.
+- At the packer's own level the mutant check leaves three survivors that no run at the nominal clocks can
+  show: a missing reset of one valid bit in the delay line, which the minimum ``rst_n`` length flushes
+  anyway; a command started on a high ``cfg_req`` rather than on its rise, which repeats an idempotent
+  register access whose second answer comes while the master is idle; and one class-table entry's clock gate
+  clocked on the other edge, which zero-delay simulation cannot tell apart.
 - Branch coverage has not been measured yet. Line coverage of the RTL by the simulator's own count was about
   99%.

@@ -13,6 +13,11 @@ foreach corner $timing_corners {
         read_liberty -corner $corner $lib
     }
     read_liberty -corner $corner $sram_lib
+    if {[info exists block_corner_libs]} {
+        foreach lib [dict get $block_corner_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
 }
 read_db $build/5_place.odb
 read_sdc $sdc
@@ -23,10 +28,13 @@ set_dont_use $repair_dont_use
 
 # a buffer between each port and the logic, kept through the repairs
 set block [ord::get_db_block]
+if {![info exists clock_ports]} {
+    set clock_ports clk
+}
 set port_buffers {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+    if {[$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
         continue
     }
     set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
@@ -42,7 +50,7 @@ if {[llength $port_buffers]} {
 # memories leave the tree until it is built
 set memories {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] && [llength $sram_clock_pins]} {
         lappend memories $inst
         foreach pin $sram_clock_pins {
             [$inst findITerm $pin] disconnect
@@ -52,6 +60,12 @@ foreach inst [$block getInsts] {
 
 # options that only this tree builder takes come from its hook
 set tree_options {}
+if {[info exists clock_buffer_distance]} {
+    lappend tree_options -distance_between_buffers $clock_buffer_distance
+}
+if {[info exists clock_buffers]} {
+    lappend tree_options -buf_list $clock_buffers
+}
 if {[info exists ::env(TREE_HOOK)]} {
     source $::env(TREE_HOOK)
 }

@@ -28,6 +28,11 @@ foreach corner $timing_corners {
         read_liberty -corner $corner $lib
     }
     read_liberty -corner $corner $sram_lib
+    if {[info exists block_corner_libs]} {
+        foreach lib [dict get $block_corner_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
 }
 read_db $build/8_drt.odb
 set ::clock_tree_built 1
@@ -83,8 +88,13 @@ write_def $build/final.def
 write_abstract_lef -bloat_occupied_layers $build/final.lef
 
 # stream out: the cells' own layouts, placed as in the DEF, with the kit's layer map
-# Only the memory may lack a layout of its own, and it is left an empty cell.
+# Only the memory may lack a layout of its own, and it is left an empty cell. Hardened partitions
+# are taken from their own streams. The reader takes a relative LEF or layout path from the DEF's
+# folder, so the partitions' paths are made absolute.
 set cell_gds [lmap vt {R L SL} {format %s/gds/asap7sc7p5t_28_%s_220121a.gds $platform_dir $vt}]
+if {[info exists block_gds]} {
+    lappend cell_gds {*}[lmap gds $block_gds {file normalize $gds}]
+}
 set masters {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
@@ -125,13 +135,16 @@ if missing:
 
 layout = db.Layout()
 layout.read(def_file, options)
+empty = sorted(name for name in groups["masters"] if layout.cell(name) is None or layout.cell(name).bbox().empty())
+if empty:
+    sys.exit("no shapes streamed for " + " ".join(empty))
 save = db.SaveLayoutOptions()
 save.gds2_write_timestamps = False
 layout.write(gds_file, save)
 print("wrote", gds_file, "with", layout.cells(), "cells")
 }
 puts [exec $::env(PYTHON_EXE) - $build/final.def $build/final.gds $platform_dir/KLayout/asap7.lyt \
-    --lef $tech_lef {*}$cell_lefs $sram_lef --gds {*}$cell_gds --masters {*}$masters << $merge]
+    --lef $tech_lef {*}$cell_lefs $sram_lef {*}[lmap lef $block_lefs {file normalize $lef}] --gds {*}$cell_gds --masters {*}$masters << $merge]
 
 # figures and faults of the stage, on extracted wires
 extract_parasitics -ext_model_file $rcx_rules

@@ -12,6 +12,11 @@ foreach corner $timing_corners {
         read_liberty -corner $corner $lib
     }
     read_liberty -corner $corner $sram_lib
+    if {[info exists block_corner_libs]} {
+        foreach lib [dict get $block_corner_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
 }
 read_db $build/6_cts.odb
 set ::clock_tree_built 1

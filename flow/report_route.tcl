@@ -38,9 +38,12 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
     }
 }
 
-# clock nets from the port through buffers, inverters and gates
+# clock nets from the ports through buffers, inverters and gates
+if {![info exists clock_ports]} {
+    set clock_ports clk
+}
 set clock_nets {}
-set frontier [list [[$block findBTerm clk] getNet]]
+set frontier [lmap port $clock_ports {[$block findBTerm $port] getNet}]
 while {[llength $frontier]} {
     set next {}
     foreach net $frontier {
@@ -79,6 +82,100 @@ foreach {mode figures} [list flow $flow_figures func $func_figures] {
     }
 }
 
+# partitions' registers against the top's, in the functional mode
+# A partition's registers see the clock later than its pin by the clock tree delay of its view, which
+# is taken at the pin's slew from the max_clock_tree_path table. The earliest sinks inside a policer are
+# its memories, tapped early on purpose, so the min_clock_tree_path table says nothing of its registers.
+proc clock_tree_delays {lib_file} {
+    set handle [open $lib_file]
+    set text [read $handle]
+    close $handle
+    set templates {scalar 0}
+    foreach {match name index} [regexp -all -inline {lu_table_template\((\w+)\)\s*\{\s*variable_1 : input_net_transition;\s*index_1\("([^"]*)"\)} $text] {
+        dict set templates $name [split $index ,]
+    }
+    set delays {}
+    set starts [regexp -all -indices -inline {\n\s*cell \("?\w+"?\)} $text]
+    lappend starts [list [string length $text] [string length $text]]
+    for {set number 0} {$number < [llength $starts] - 1} {incr number} {
+        set first [lindex $starts $number 0]
+        set body [string range $text $first [expr {[lindex $starts [expr {$number + 1}] 0] - 1}]]
+        regexp {cell \("?(\w+)"?\)} $body -> cell
+        if {[regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $body -> template values]} {
+            dict set delays $cell [list [dict get $templates $template] [split $values ,]]
+        }
+    }
+    return $delays
+}
+proc table_value {table slew} {
+    lassign $table index values
+    set last [expr {[llength $index] - 1}]
+    if {$last == 0} {
+        return [lindex $values 0]
+    }
+    set position 1
+    while {$position < $last && [lindex $index $position] < $slew} {
+        incr position
+    }
+    set x1 [lindex $index [expr {$position - 1}]]
+    set x2 [lindex $index $position]
+    set y1 [lindex $values [expr {$position - 1}]]
+    set y2 [lindex $values $position]
+    expr {$y1 + ($y2 - $y1) * ($slew - $x1) / ($x2 - $x1)}
+}
+# Each partition is held against the top's registers that launch into it or capture from it. The
+# global routes read the top's clock skew up to 16 ps above extraction, so the limit is judged only
+# on extracted wires, and the figures before routing are for guidance.
+set boundary_lines {}
+if {[info exists boundary_skew_limit]} {
+    set register_cells {}
+    foreach pin $register_pins {
+        dict set register_cells [get_full_name [get_cells -of_objects $pin]] $pin
+    }
+    foreach corner $timing_corners {
+        set delays {}
+        foreach lib [dict get $block_corner_libs $corner] {
+            set delays [dict merge $delays [clock_tree_delays $lib]]
+        }
+        foreach inst [$block getInsts] {
+            set master [[$inst getMaster] getName]
+            if {![[$inst getMaster] isBlock] || ![dict exists $delays $master]} {
+                continue
+            }
+            set name [$inst getName]
+            set inputs [get_pins -filter "direction == input" $name/*]
+            set outputs [get_pins -filter "direction == output" $name/*]
+            set neighbours [concat [get_fanin -to $inputs -startpoints_only -only_cells -flat] \
+                [get_fanout -from $outputs -endpoints_only -only_cells -flat]]
+            set arrivals {}
+            foreach cell [lsort -unique [lmap cell $neighbours {get_full_name $cell}]] {
+                if {[dict exists $register_cells $cell]} {
+                    with_output_to_variable text {report_arrival -scene $corner -digits 2 [dict get $register_cells $cell]}
+                    if {[regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+                        lappend arrivals [expr {($early + $late) / 2}]
+                    }
+                }
+            }
+            set pin [get_pins $name/clk]
+            with_output_to_variable text {report_arrival -scene $corner -digits 2 $pin}
+            regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> pin_early pin_late
+            set arrival [expr {($pin_early + $pin_late) / 2}]
+            with_output_to_variable text {report_slews -scenes $corner -digits 2 $pin}
+            regexp {\^ [-\d.]+:([-\d.]+)} $text -> slew
+            set inside [table_value [dict get $delays $master] $slew]
+            set latency [expr {$arrival + $inside}]
+            set first [tcl::mathfunc::min {*}$arrivals]
+            set last [tcl::mathfunc::max {*}$arrivals]
+            set skew [expr {max(abs($latency - $first), abs($latency - $last))}]
+            lappend boundary_lines [format "boundary %s %-6s pin %.1f + %.1f inside = %.1f ps, %d top registers %.1f to %.1f ps, skew %.1f ps" \
+                $corner $name $arrival $inside $latency [llength $arrivals] $first $last $skew]
+            if {$skew > $boundary_skew_limit && $stage in {drt final}} {
+                lappend faults [format "%s registers %.1f ps from the top's beside them at %s, over %s ps" $name $skew $corner $boundary_skew_limit]
+            }
+        }
+    }
+}
+
 # cells with taps, without fill, and the SLVT share
 set cells 0
 set slvt_cells 0
@@ -111,7 +208,7 @@ foreach corner $timing_corners {
         $corner $early $late $mean [expr {$late - $early}]]
 }
 puts $report [format "clock slew       %.1f ps at most" $clock_slew]
-foreach line $stage_lines {
+foreach line [concat $boundary_lines $stage_lines] {
     puts $report $line
 }
 puts $report [format "cells            %d, %.1f um2 with taps, %.1f %% SLVT" $cells $cell_um2 [expr {100.0 * $slvt_cells / $cells}]]

@@ -13,15 +13,15 @@ model = ["models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "fp_policer"
-lef = "build/fp_policer/fp_policer.lef"
+lef = "build/fernleaf_pol/blocks/fp_policer.lef"
 gds = "build/fp_policer/final.gds"
-lib = { slow = "build/fp_policer/fp_policer_place_ss.lib", typical = "build/fp_policer/fp_policer_place_tt.lib", fast = "build/fp_policer/fp_policer_place_ff.lib" }
+lib = { slow = "build/fp_policer/final_ss.lib", typical = "build/fp_policer/final_tt.lib", fast = "build/fp_policer/final_ff.lib" }
 
 [[macro]]
 name = "fp_packer"
-lef = "build/fp_packer/fp_packer.lef"
+lef = "build/fernleaf_pol/blocks/fp_packer.lef"
 gds = "build/fp_packer/final.gds"
-lib = { slow = "build/fp_packer/fp_packer_place_ss.lib", typical = "build/fp_packer/fp_packer_place_tt.lib", fast = "build/fp_packer/fp_packer_place_ff.lib" }
+lib = { slow = "build/fp_packer/final_ss.lib", typical = "build/fp_packer/final_tt.lib", fast = "build/fp_packer/final_ff.lib" }
 
 [[mode]]
 name = "func"

@@ -40,3 +40,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# BKT_CMD, the widest policer register, ends at bit 24 of the 32-bit configuration bus
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no policer register uses configuration write data above bit 24"

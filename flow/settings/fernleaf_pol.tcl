@@ -107,3 +107,61 @@ set sync_first_stage *stage1*
 
 # picture
 set picture_width 2700
+
+# routed partitions
+# With BLOCK_VIEW=final every stage reads the partitions' routed abstracts and their final views. The
+# later stages time the partitions at each corner by their own view of that corner.
+set block_view [expr {[info exists ::env(BLOCK_VIEW)] ? $::env(BLOCK_VIEW) : "place"}]
+set block_corner_libs {}
+foreach corner {SS FF} {
+    set suffix [string tolower $corner]
+    if {$block_view eq "final"} {
+        dict set block_corner_libs $corner [list $block_build/fp_policer/final_$suffix.lib $block_build/fp_packer/final_$suffix.lib]
+    } else {
+        dict set block_corner_libs $corner [list $block_build/fp_policer/fp_policer_place_$suffix.lib $block_build/fp_packer/fp_packer_place_$suffix.lib]
+    }
+}
+# The LEF reader names a library after its file, so two files called final.lef clash. The routed
+# abstracts are read from copies in the level's build folder named after their partitions.
+if {$block_view eq "final"} {
+    set block_lefs [list $build/blocks/fp_policer.lef $build/blocks/fp_packer.lef]
+    set block_libs [dict get $block_corner_libs SS]
+}
+set block_gds [list $block_build/fp_policer/final.gds $block_build/fp_packer/final.gds]
+
+# clock tree, routing and final stages
+set timing_corners {SS FF}
+set hold_margin 5
+set clock_ports {clk pclk}
+
+# clock tree
+# Clock wires stay on M6 and M7. Routed on M4 to M7, the trunks read 119 ps of slew and the top's
+# registers 90 ps of skew on the global routes.
+set clock_wire_layer M6
+set clock_routing_layers M6-M7
+# The trunks from the middle of the north edge span half the die each way. Unbuffered, the root net
+# left 122 ps of slew at its loads on the global routes, so the tree builder places a buffer at least
+# every 100 um.
+set clock_buffer_distance 100
+# Chains of lightly loaded buffers hold the top's registers back to meet the partitions' registers.
+# Built with BUFx2 and BUFx3 as well, such chains read up to 55 ps of boundary skew on the global
+# routes, and 41 ps without them.
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set clock_max_skew 30
+set tree_setup_margin 20
+set sram_clock_pins {}
+set boundary_skew_limit 40
+
+# global route
+# The bands beside the packer's north-east corner overflowed by one track, at seven gcell edges with
+# the usual reserve of 0.25 and at one with 0.15 on M2 to M4, so those layers keep 0.1.
+set routing_adjustments {M2-M4 0.1 M5-M7 0.2}
+set route_setup_margin 30
+
+# detailed route
+set route_layers {M2 M7}
+set pin_column_blockage_layer ""
+
+# fill and stream out
+set filler_masters {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set abstract_masters {}
