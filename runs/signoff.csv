@@ -1,0 +1,15 @@
+name,figure,value
+fp_packer,bench_latency_cycles,17
+fp_packer,bench_throughput_pct,100
+fp_packer,cell_area_um2,1823.14
+fp_packer,core_area_um2,3009.31
+fp_packer,die_area_um2,3306.74
+fp_packer,excepted_endpoints,0
+fp_packer,exceptions,2
+fp_packer,hold_slack_ns,0.00688
+fp_packer,period_ns,0.909
+fp_packer,power_mw,5.31858
+fp_packer,setup_slack_ns,0.127807
+fp_packer,synth_cells,8245
+fp_packer,timed_endpoints,14954
+fp_packer,wire_length_um,45398.1
