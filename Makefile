@@ -12,6 +12,10 @@ BUILD = build/$(LEVEL)
 
 export THREADS
 
+# the GDS merge runs in a Python that has the layout viewer's module
+PYTHON_EXE ?= python3
+export PYTHON_EXE
+
 .PHONY: all views route-top route-all final-views cts grt drt final synth floorplan pdn gpl place early equivalence constraints check-floorplan synth-all place-all ci-flow ci clean FORCE
 all: place-all
 

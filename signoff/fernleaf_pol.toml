@@ -69,3 +69,42 @@ input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# byte lanes are not used, and a transfer is taken on its select so that one waiting through presetn is still served
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "word addressing ignores the byte lanes, and the bridge takes a transfer on apb_psel alone"
+
+# clock-domain crossings, all in the APB bridge and the reset synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.req_q", "u_master.ack_q", "u_master.ready_q"]
+reason = "request, acknowledge and readiness of the four-phase handshake, each through fp_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_rst_sync.stage1"]
+reason = "an outside reset, synchronized in clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset.u_preset_sync.stage1"]
+reason = "an outside reset, synchronized in pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.addr_q", "u_bridge.wdata_q", "u_bridge.write_q"]
+reason = "held from the request until the acknowledge, and captured in clk after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_master.result_rdata_q", "u_master.result_err_q"]
+reason = "held while the acknowledge is high, and captured in pclk after the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "static"
+from = ["u_pack.cfg_rdata"]
+reason = "the packer ties its read-data bits above 7 to 0, so its timing view gives them no clock"

@@ -124,7 +124,8 @@ foreach corner {SS FF} {
 # The LEF reader names a library after its file, so two files called final.lef clash. The routed
 # abstracts are read from copies in the level's build folder named after their partitions.
 if {$block_view eq "final"} {
-    set block_lefs [list $build/blocks/fp_policer.lef $build/blocks/fp_packer.lef]
+    set level_build [expr {[info exists build] ? $build : "build/fernleaf_pol"}]
+    set block_lefs [list $level_build/blocks/fp_policer.lef $level_build/blocks/fp_packer.lef]
     set block_libs [dict get $block_corner_libs SS]
 }
 set block_gds [list $block_build/fp_policer/final.gds $block_build/fp_packer/final.gds]
