@@ -16,7 +16,7 @@ export THREADS
 PYTHON_EXE ?= python3
 export PYTHON_EXE
 
-.PHONY: all views route-top route-all final-views cts grt drt final synth floorplan pdn gpl place early equivalence constraints check-floorplan synth-all place-all ci-flow ci clean FORCE
+.PHONY: all sram-view views route-top route-all final-views cts grt drt final synth floorplan pdn gpl place early equivalence constraints check-floorplan synth-all place-all ci-flow ci clean FORCE
 all: place-all
 
 # sources of each level
@@ -191,6 +191,13 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # each DEF is written beside its database
 build/%.def: build/%.odb
 	@test -f $@ || { echo "$@ was not written beside $<"; exit 1; }
+
+# the memory's view for sign-off, without its placeholder power tables
+build/views/fakeregfile_128x64.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib scripts/sram_view.py
+	@mkdir -p $(@D)
+	python3 scripts/sram_view.py $< $@
+
+sram-view: build/views/fakeregfile_128x64.lib
 
 # timing views of the placed partitions at every corner, for the top's early sign-off
 views: $(foreach part,$(PARTITIONS),$(foreach corner,ss tt ff,build/$(part)/$(part)_place_$(corner).lib))

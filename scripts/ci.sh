@@ -48,7 +48,7 @@ step flow-policer make ci-flow
 step equivalence-policer make equivalence LEVEL=fp_policer
 step floorplan-policer make check-floorplan LEVEL=fp_policer
 
-step flow-all make place-all final-views
+step flow-all make place-all final-views sram-view
 for level in fp_packer fernleaf_pol; do
     step "floorplan-$level" make check-floorplan LEVEL="$level"
 done
