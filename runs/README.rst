@@ -89,5 +89,15 @@ figure that the stage reached does not give.
      - 0
      - 0
      - 1,841
+   * - routed, 8 profiles
+     - ``fernleaf_pol``
+     - detailed route and fill
+     - +92.0
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+     - 1,253 + 56,060
 
-The records: 2026-12-25-trial.rst and 2026-12-25-partitions-routed.rst.
+The records: 2026-12-25-trial.rst, 2026-12-25-partitions-routed.rst and 2026-12-25-signoff-first.rst.
+runs/signoff.csv is the figure record that the sign-off command writes with ``--record``.

@@ -12,11 +12,13 @@ with four hardened policer partitions, each with eight 128x64 1R1W SRAMs, and on
 
 The trial netlist is complete: the specification, the reference model, the full-size RTL and its
 testbench, constraints by mode, and every level synthesized and placed on its designed floorplan at
-1.1 GHz. The two partitions are also routed to GDS with clean routing and met timing in the flow. The
-top's clock tree and routing and the whole sign-off runs are not done yet, so nothing is signed off and
-the RTL is not frozen. The figures come from the runs recorded in runs/ (placement from commit
-`Resize the partitions to the current netlists`, routing from `Add clock tree, global and detailed
-routing`, the bench from `Testbench: read the stamp over several ticks`).
+1.1 GHz. All three levels are also routed to GDS, the top against the routed partitions. A whole
+sign-off run gave SIGNOFF PASS for the packer partition. The policer and the top are not signed off: both
+miss the static IR-drop limit, and the top also waits for the policer's pass. The RTL is not frozen. The
+figures come from the runs recorded in runs/ (placement from commit `Resize the partitions to the current
+netlists`, partition routing from `Add clock tree, global and detailed routing`, the top's routing from
+`Route the top against the partitions' routed views`, the bench and mutants from `Testbench: read the
+stamp over several ticks`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -24,18 +26,19 @@ routing`, the bench from `Testbench: read the stamp over several ticks`).
 | latency | fixed, at most 20 cycles | 17, every descriptor | bench `test=workload` |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | sign-off mutant check at the top |
 | placed setup slack at SS, `func`, ideal clocks | no worse than -45 ps | policer +52.7 ps, packer +124.2 ps, top +49.4 ps | runs/2026-12-25-trial.rst |
-| routed setup slack at SS, flow's extraction | met | policer +46.6 ps, packer +117.7 ps, top not routed | runs/2026-12-25-partitions-routed.rst |
-| routed hold slack at FF, flow's extraction | met | policer +8.3 ps, packer +7.3 ps | runs/2026-12-25-partitions-routed.rst |
-| clock slew | at most 100 ps | policer 75.3 ps, packer 65.4 ps | runs/2026-12-25-partitions-routed.rst |
+| routed setup slack at SS, flow's extraction | met | policer +46.6 ps, packer +117.7 ps, top +92.0 ps | runs/2026-12-25-partitions-routed.rst |
+| routed hold slack at FF, flow's extraction | met | policer +8.3 ps, packer +7.3 ps, top +5.7 ps | runs/2026-12-25-partitions-routed.rst |
+| skew across partition boundaries, SS and FF | within 40 ps | at most 25.5 ps | top's final stage report |
+| clock slew | at most 100 ps | policer 75.3 ps, packer 65.4 ps, top 67.6 ps (flow's reading) | runs/2026-12-25-partitions-routed.rst |
 | SRAM input hold slack without delay cells | at least 15 ps | 30.0 ps before repair | runs/2026-12-25-partitions-routed.rst |
 | utilization | policer 53%, packer 58% | 53.2%, 57.9% | runs/2026-12-25-trial.rst |
 | outline | about 5:1 | 634.7 x 122.0 um (5.2:1) | runs/2026-12-25-trial.rst |
 | channels between partitions | at most 12 um | 10.15 to 10.26 um | runs/2026-12-25-trial.rst |
-| SLVT share | at most 25% of cells | policer 5.9%, packer 0.4% routed, top 0% at synthesis | runs/ |
+| SLVT share | at most 25% of cells | policer 5.9%, packer 0.4%, top 6.6%, routed | runs/ |
 | cells at first synthesis | estimates 24,000 / 18,000 / 8,000 | 24,489 / 8,245 / 3,165 | runs/2026-12-25-trial.rst |
 | placed cells | about 122,000 | 150,118 (4 x 32,154 + 9,709 + 11,793) | runs/2026-12-25-trial.rst |
-| whole sign-off run, both modes, SS and FF | SIGNOFF PASS at every level | not run yet | |
-| static IR drop | 3% per rail (2.5% top, 0.5% per partition) | not run yet | |
+| whole sign-off run, both modes, SS and FF | SIGNOFF PASS at every level | packer PASS; policer and top FAIL | runs/2026-12-25-signoff-first.rst |
+| static IR drop | 3% per rail (2.5% top, 0.5% per partition) | packer passes; policer 0.540% on VSS; top 3.84% on VDD, fed over every M9 strap | runs/2026-12-25-signoff-first.rst |
 | hold buffers, B0 ECO | under 10% of area, 3% of instances | not run yet | |
 
 ## Sign-off
