@@ -15,11 +15,15 @@ configuration items among them were listed in the configurations afterwards, wit
      - SIGNOFF PASS, 26 passed
      - none (structure after listing the unused bus bits)
    * - ``fp_policer``
-     - SIGNOFF FAIL, 25 passed
-     - structure, ir, record
+     - SIGNOFF FAIL, 25 passed, then OPEN
+     - structure, ir, record, then ir alone
    * - ``fernleaf_pol``
      - SIGNOFF FAIL
      - structure, crossings, ir, and levels, because the policer has not passed
+
+The policer was run again after sign-off was given the memory view without its placeholder power tables. Every
+check then passed but the drop on VSS, which did not move (0.539%), because its worst point is a clock buffer
+and not a memory. Its power fell to 25.1 mW. The drop stays open in the pending list, so that run ends OPEN.
 
 The packer's figures, from its recorded run: setup slack +127.8 ps, hold slack +6.9 ps, power 5.32 mW,
 cell area 1,823 um2, wire length 45,398 um.
