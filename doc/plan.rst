@@ -417,6 +417,36 @@ with a 20% margin and hold with a 5 ps margin at both corners. It uses RVT and L
 needs it, below 25% of cells. No multicycle path is used. The refill product and the loop are the paths to
 watch.
 
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - policer core
+     - (4,423 um2 of placed cells with taps + 8 x 275.2 um2 of memories) / 0.53
+     - 130.6 x 96.1 um, 53.2%
+   * - packer core
+     - 1,743 um2 of placed cells with taps / 0.58, width set by its 460 north-edge pins at 0.096 um
+     - 46.4 x 64.8 um, 57.9%
+   * - top outline
+     - west region 11 um, packer, four policers and 10 um channels in x, the policer height and two bands of
+       at most 12 um in y
+     - 634.7 x 122.0 um, 5.2:1
+   * - partition port budget
+     - the top's side of a boundary: clock-to-output about 60 ps, buffered wire across a channel and band up
+       to about 300 um, and margin, within 450 ps, which leaves the partition 909 - 450 - 30 = 429 ps
+     - 450 ps outside, each way
+   * - memory clock tap
+     - 50 ps of hold at the memory inputs, plus 15 ps of slack so that the B0 ECO needs no buffer there
+     - own branch from the tree root
+   * - latency
+     - the register chain of Data flow and latency, from the input register to the output register
+     - 17 cycles
+
 Late change
 -----------
 

@@ -69,9 +69,7 @@ their make variables are described in tools/README.rst.
 
 ## Documents
 
-- doc/plan.rst: the specification, with pipeline, forwarding, age rule, floorplan and clocking.
-- doc/interface.rst: ports, registers and behavior at the ports, written to verify from.
-- doc/verification.rst: the testbench and what each run covers.
-- doc/design_review.rst: the review findings and the test or run that covers each.
-- doc/integration.rst: conditions on the chip around the block.
-- runs/: the table of runs and a record of each run that decided something.
+doc/ holds the Fernleaf-POL specification (pipeline, forwarding, age rule, floorplan and clocking), the
+Fernleaf-POL interface (ports, registers and behavior at the ports, written to verify from), the
+verification document (the testbench and what each run covers), the design review record and the
+integration notes. runs/ holds the table of runs and a record of each run that decided something.
