@@ -18,12 +18,16 @@ configuration items among them were listed in the configurations afterwards, wit
      - SIGNOFF FAIL, 25 passed, then OPEN
      - structure, ir, record, then ir alone
    * - ``fernleaf_pol``
-     - SIGNOFF FAIL
-     - structure, crossings, ir, and levels, because the policer has not passed
+     - SIGNOFF FAIL, 25 passed, then 28 passed
+     - structure, crossings, ir, levels and record, then levels (the policer has not passed) and record
 
 The policer was run again after sign-off was given the memory view without its placeholder power tables. Every
 check then passed but the drop on VSS, which did not move (0.539%), because its worst point is a clock buffer
 and not a memory. Its power fell to 25.1 mW. The drop stays open in the pending list, so that run ends OPEN.
+
+The top was run again with its crossings and unused pins listed and the memory view without placeholder power.
+Its power fell from 301.7 mW to 112.2 mW, and its static drop then passed, still fed over every M9 strap rather
+than from the bump sites. Every check passed but levels, which waits for the policer, and record.
 
 The packer's figures, from its recorded run: setup slack +127.8 ps, hold slack +6.9 ps, power 5.32 mW,
 cell area 1,823 um2, wire length 45,398 um.
