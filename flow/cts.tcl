@@ -47,6 +47,42 @@ if {[llength $port_buffers]} {
     set_dont_touch $port_buffers
 }
 
+# The middle of the nearest pair of vertical supply straps (one of each net, on the lowest strap layer) that
+# crosses height y on the channel side of a memory pin at x and lies at least clearance from the memory.
+proc strap_pair_x {block inst x y clearance} {
+    set dbu [$block getDefUnits]
+    set mbox [$inst getBBox]
+    set side [expr {$x > ([$mbox xMin] + [$mbox xMax]) / 2.0 / $dbu ? 1 : -1}]
+    set edge [expr {($side > 0 ? [$mbox xMax] : [$mbox xMin]) / double($dbu)}]
+    set centers {}
+    foreach name {VDD VSS} {
+        set xs {}
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne [lindex $::supply_straps 0 0]} { continue }
+                if {[$sbox getDY] <= [$sbox getDX] || [$sbox yMin] > $y * $dbu || [$sbox yMax] < $y * $dbu} { continue }
+                lappend xs [expr {([$sbox xMin] + [$sbox xMax]) / 2.0 / $dbu}]
+            }
+        }
+        dict set centers $name [lsort -real $xs]
+    }
+    set best ""
+    foreach vss [dict get $centers VSS] {
+        set vdd ""
+        foreach candidate [dict get $centers VDD] {
+            if {$vdd eq "" || abs($candidate - $vss) < abs($vdd - $vss)} { set vdd $candidate }
+        }
+        if {$vdd eq ""} { continue }
+        set middle [expr {($vss + $vdd) / 2}]
+        if {($middle - $edge) * $side < $clearance} { continue }
+        if {$best eq "" || abs($middle - $edge) < abs($best - $edge)} { set best $middle }
+    }
+    if {$best eq ""} {
+        error "no supply strap pair beside memory [$inst getName]"
+    }
+    return $best
+}
+
 # memories leave the tree until it is built
 set memories {}
 foreach inst [$block getInsts] {
@@ -101,11 +137,17 @@ if {[llength $memories]} {
     set trunk_y [tcl::mathfunc::max {*}$pin_y]
     insert_buffer -buffer_cell $sram_trunk_buffer -load_pins $load_pins -location [list $trunk_x $trunk_y] \
         -buffer_name sram_clock_trunk -net_name sram_clock_trunk
+    # Each memory's buffer stands on the first pair of vertical supply straps in its pin channel that clears
+    # the halo. At the end of a channel row, next to the memory, the rails are fed from one side only, and
+    # the buffers there drew the partition's largest drop (0.54 % on VSS against its 0.5 %).
+    set buffer_width [expr {[[[ord::get_db] findMaster $sram_clock_buffer] getWidth] / double($dbu)}]
     foreach inst $memories {
         set load_pins [lmap pin $sram_clock_pins {get_pins [$inst getName]/$pin}]
         set box [[$inst findITerm [lindex $sram_clock_pins 0]] getBBox]
-        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-        insert_buffer -buffer_cell $sram_clock_buffer -load_pins $load_pins -location $location \
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set x [strap_pair_x $block $inst $x $y [expr {$macro_halo + $buffer_width / 2 + 0.2}]]
+        insert_buffer -buffer_cell $sram_clock_buffer -load_pins $load_pins -location [list $x $y] \
             -buffer_name sram_clock_buffer -net_name sram_clock
     }
 }
