@@ -427,8 +427,8 @@ Sizes and margins
      - Derivation
      - Value
    * - policer core
-     - (4,423 um2 of placed cells with taps + 8 x 275.2 um2 of memories) / 0.53
-     - 130.6 x 96.1 um, 53.2%
+     - (4,423 um2 of placed cells with taps + 8 x 280.9 um2 of memories, from their LEF) / 0.53
+     - 130.6 x 96.1 um, 53.1%
    * - packer core
      - 1,743 um2 of placed cells with taps / 0.58, width set by its 460 north-edge pins at 0.096 um
      - 46.4 x 64.8 um, 57.9%
