@@ -15,15 +15,15 @@ fp_packer,timed_endpoints,14954
 fp_packer,wire_length_um,45398.1
 fp_policer,bench_latency_cycles,17
 fp_policer,bench_throughput_pct,100
-fp_policer,cell_area_um2,4485.46
+fp_policer,cell_area_um2,4480.54
 fp_policer,core_area_um2,12550.6
 fp_policer,die_area_um2,13188.3
 fp_policer,excepted_endpoints,0
 fp_policer,exceptions,2
-fp_policer,hold_slack_ns,0.008372
+fp_policer,hold_slack_ns,0.004069
 fp_policer,period_ns,0.909
-fp_policer,power_mw,25.1259
-fp_policer,setup_slack_ns,0.051952
+fp_policer,power_mw,25.1221
+fp_policer,setup_slack_ns,0.050521
 fp_policer,synth_cells,24481
 fp_policer,timed_endpoints,24584
-fp_policer,wire_length_um,177320
+fp_policer,wire_length_um,177231
