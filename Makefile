@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/gatesim.mk
 
 SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
@@ -16,7 +17,7 @@ export THREADS
 PYTHON_EXE ?= python3
 export PYTHON_EXE
 
-.PHONY: all sram-view views route-top route-all final-views cts grt drt final synth floorplan pdn gpl place early equivalence constraints check-floorplan synth-all place-all ci-flow ci clean FORCE
+.PHONY: all sram-view views route-top route-all final-views cts grt drt final synth floorplan pdn gpl place early equivalence constraints check-floorplan bump-sources check-bump-sources synth-all place-all ci-flow ci clean FORCE
 all: place-all
 
 # sources of each level
@@ -231,6 +232,18 @@ final: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/final.l
 early: $(BUILD)/5_place.def
 	@echo "signoff run signoff/$(LEVEL).toml --early $<"
 
+# the top's supply feed points under the bumps, written into its sign-off configuration
+bump-sources: build/fernleaf_pol/final.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py $< signoff/fernleaf_pol.toml
+
+# the committed feed points must match the final layout
+check-bump-sources: build/fernleaf_pol/final.def scripts/bump_sources.py
+	@mkdir -p build/fernleaf_pol/reports
+	cp signoff/fernleaf_pol.toml build/fernleaf_pol/reports/bump_sources.toml
+	python3 scripts/bump_sources.py $< build/fernleaf_pol/reports/bump_sources.toml
+	@cmp -s signoff/fernleaf_pol.toml build/fernleaf_pol/reports/bump_sources.toml || \
+	    { echo "signoff/fernleaf_pol.toml: feed points differ from the final layout, run make bump-sources"; exit 1; }
+
 synth-all: $(foreach level,$(LEVELS),build/$(level)/1_synth.v)
 place-all: $(foreach level,$(LEVELS),build/$(level)/5_place.odb)
 
@@ -263,3 +276,6 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# the project's own checks of the final layouts
+include $(sort $(wildcard mk/*.mk))
