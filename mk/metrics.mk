@@ -1,0 +1,90 @@
+# checks of the routed layouts and of the workload's figures, each also run on faulty cases
+.PHONY: check-layout check-layout-all check-layout-bad check-workload check-workload-bad
+
+# The checks read the layouts and the bench log as they stand, so they never start the flow or a bench.
+WORKLOAD_LOG ?= build/signoff/fernleaf_pol/bench/run.test=workload,seed=1.log
+FAULT_BUILD := build/faults
+
+check-layout:
+	@mkdir -p $(BUILD)/logs
+	LEVEL=$(LEVEL) $(PNR_RUN) scripts/check_layout.tcl 2>&1 | tee $(BUILD)/logs/check_layout.log
+
+# every level, then the chip's figures from their reports
+check-layout-all:
+	status=0; \
+	for level in $(LEVELS); do \
+	    mkdir -p build/$$level/logs; \
+	    LEVEL=$$level $(PNR_RUN) scripts/check_layout.tcl 2>&1 | tee build/$$level/logs/check_layout.log || status=1; \
+	done; \
+	OVERALL=1 $(PNR_RUN) scripts/check_layout.tcl 2>&1 | tee build/fernleaf_pol/logs/check_layout_overall.log || status=1; \
+	exit $$status
+
+check-workload:
+	@mkdir -p build/fernleaf_pol/reports
+	python3 scripts/check_workload.py '$(WORKLOAD_LOG)' --report build/fernleaf_pol/reports/workload.rpt
+
+# a checker on a faulty case must exit with 1 and fail every check named
+# arguments: case, command, checks
+define expect_failure
+status=0; $(2) > $(FAULT_BUILD)/$(1).log 2>&1 || status=$$?; \
+if [ $$status -ne 1 ]; then echo "$(1): the checker gave $$status, not 1"; exit 1; fi; \
+for name in $(3); do \
+    grep -q "^FAIL $$name:" $(FAULT_BUILD)/$(1).log || { echo "$(1): no FAIL $$name in $(FAULT_BUILD)/$(1).log"; exit 1; }; \
+done; \
+echo "$(1): refused, $$(grep -c '^FAIL' $(FAULT_BUILD)/$(1).log) checks failed"
+endef
+
+# a faulty copy of a level's routed layout
+# arguments: case, level, faults
+define layout_fault
+LAYOUT=build/$(2)/final.odb FAULT='$(3)' OUT=$(FAULT_BUILD)/$(1).odb $(PNR_RUN) tests/cases/layout_faults.tcl \
+    > $(FAULT_BUILD)/$(1)_fault.log 2>&1 || { echo "$(1): no faulty layout, see $(FAULT_BUILD)/$(1)_fault.log"; exit 1; }
+endef
+
+# arguments: case, level, faults, checks
+define layout_case
+$(call layout_fault,$(1),$(2),$(3)); \
+$(call expect_failure,$(1),LEVEL=$(2) LAYOUT=$(FAULT_BUILD)/$(1).odb REPORT=$(FAULT_BUILD)/$(1).rpt $(PNR_RUN) scripts/check_layout.tcl,$(4))
+endef
+
+check-layout-bad:
+	@mkdir -p $(FAULT_BUILD)
+	@rm -f $(FAULT_BUILD)/*.odb
+	@$(call expect_failure,missing,LEVEL=fp_packer LAYOUT=$(FAULT_BUILD)/missing.odb REPORT=$(FAULT_BUILD)/missing.rpt \
+	    $(PNR_RUN) scripts/check_layout.tcl,inputs)
+	@$(call layout_case,utilization,fp_packer,utilization,utilization)
+	@$(call layout_case,slvt,fp_packer,slvt,slvt)
+	@$(call layout_case,hold,fp_packer,hold,hold_buffers)
+	@$(call layout_case,pin_side,fp_packer,pin_side,pin_sides)
+	@$(call layout_case,channel,fernleaf_pol,channel,channels)
+	@$(call layout_case,aspect,fernleaf_pol,aspect,aspect bands)
+	@$(call layout_case,pin_plan,fernleaf_pol,pin_plan,pin_plan pin_sides)
+# the chip's figures from a policer with too many SLVT cells and hold buffers, whose layout has changed
+# since its report, a packer of another outline than the top places, and the top as it stands
+	@$(call layout_fault,chip_policer,fp_policer,slvt hold)
+	@$(call layout_fault,chip_packer,fp_packer,aspect)
+	@LEVEL=fp_policer LAYOUT=$(FAULT_BUILD)/chip_policer.odb REPORT=$(FAULT_BUILD)/chip_policer.rpt \
+	    $(PNR_RUN) scripts/check_layout.tcl > $(FAULT_BUILD)/chip_policer.log 2>&1 || true
+	@LEVEL=fp_packer LAYOUT=$(FAULT_BUILD)/chip_packer.odb REPORT=$(FAULT_BUILD)/chip_packer.rpt \
+	    $(PNR_RUN) scripts/check_layout.tcl > $(FAULT_BUILD)/chip_packer.log 2>&1 || true
+	@LEVEL=fernleaf_pol REPORT=$(FAULT_BUILD)/chip_top.rpt \
+	    $(PNR_RUN) scripts/check_layout.tcl > $(FAULT_BUILD)/chip_top.log 2>&1 || true
+	@touch -d 2000-01-01 $(FAULT_BUILD)/chip_policer.odb
+	@$(call expect_failure,chip,OVERALL=1 REPORT=$(FAULT_BUILD)/chip.rpt \
+	    LEVEL_REPORTS='fp_policer=$(FAULT_BUILD)/chip_policer.rpt fp_packer=$(FAULT_BUILD)/chip_packer.rpt fernleaf_pol=$(FAULT_BUILD)/chip_top.rpt' \
+	    $(PNR_RUN) scripts/check_layout.tcl,fresh level outline_match slvt hold_buffers)
+	@rm -f $(FAULT_BUILD)/*.odb
+
+# faulty copies of the workload's log
+check-workload-bad:
+	@mkdir -p $(FAULT_BUILD)
+	@test -f '$(WORKLOAD_LOG)' || { echo "$(WORKLOAD_LOG) is missing"; exit 1; }
+	@sed 's/^FIGURE latency_cycles .*/FIGURE latency_cycles 18/' '$(WORKLOAD_LOG)' > $(FAULT_BUILD)/workload_latency.txt
+	@sed 's/^FIGURE throughput_pct .*/FIGURE throughput_pct 99/' '$(WORKLOAD_LOG)' > $(FAULT_BUILD)/workload_throughput.txt
+	@sed '/^FIGURE latency_cycles /d' '$(WORKLOAD_LOG)' > $(FAULT_BUILD)/workload_no_latency.txt
+	@sed 's/^BENCH PASS$$/BENCH FAIL/' '$(WORKLOAD_LOG)' > $(FAULT_BUILD)/workload_failed.txt
+	@$(call expect_failure,workload_latency,python3 scripts/check_workload.py $(FAULT_BUILD)/workload_latency.txt,latency)
+	@$(call expect_failure,workload_throughput,python3 scripts/check_workload.py $(FAULT_BUILD)/workload_throughput.txt,throughput)
+	@$(call expect_failure,workload_no_latency,python3 scripts/check_workload.py $(FAULT_BUILD)/workload_no_latency.txt,latency)
+	@$(call expect_failure,workload_failed,python3 scripts/check_workload.py $(FAULT_BUILD)/workload_failed.txt,verdict)
+	@$(call expect_failure,workload_missing,python3 scripts/check_workload.py $(FAULT_BUILD)/workload_missing.txt,inputs)

@@ -1,0 +1,380 @@
+# usage: LEVEL=level [LAYOUT=odb] [REPORT=file], run by the layout tool from the project root
+# OVERALL=1 instead combines the reports of the three levels into the chip's figures, and
+# LEVEL_REPORTS="level=file ..." takes other reports for some levels.
+
+set levels {fp_policer fp_packer fernleaf_pol}
+set overall [expr {[info exists ::env(OVERALL)] && $::env(OVERALL)}]
+if {!$overall && ![info exists ::env(LEVEL)]} {
+    puts stderr "usage: LEVEL=level \[LAYOUT=odb\] \[REPORT=file\] or OVERALL=1, through the layout tool"
+    exit 2
+}
+set level [expr {$overall ? "fernleaf_pol" : $::env(LEVEL)}]
+set default_report [expr {$overall ? "build/$level/reports/layout_checks_overall.rpt" : "build/$level/reports/layout_checks.rpt"}]
+set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : $default_report}]
+file mkdir [file dirname $report_file]
+set report [open $report_file w]
+
+set passed 0
+set failed 0
+proc line {text} {
+    puts $text
+    puts $::report $text
+}
+proc check {name ok detail} {
+    global passed failed
+    if {$ok} {
+        incr passed
+        line "PASS $name: $detail"
+    } else {
+        incr failed
+        line "FAIL $name: $detail"
+    }
+}
+proc finish {} {
+    global passed failed report
+    line "$passed passed, $failed failed"
+    close $report
+    exit [expr {$failed ? 1 : 0}]
+}
+proc percent {part whole} {
+    expr {$whole > 0 ? 100.0 * $part / $whole : 0.0}
+}
+
+# limits
+# The utilization targets come from the first synthesis. The clock tree, port buffers and repair add up to
+# about 6 % to the placed cells and the late ECO up to 3 % more, which is 5 points at the packer's 58 %, so
+# a routed partition may stand 5 points above its target, and 2 below it as at placement.
+set utilization_below 2.0
+set utilization_above 5.0
+set channel_limit 12.0
+set band_limit 12.0
+set aspect_band {4.5 5.5}
+set middle_reach 5.0
+set edge_tolerance 0.5
+set slvt_limit 25.0
+set hold_limit 10.0
+# Hold repair names each buffer that it inserts hold and a number, a name that no other step gives.
+set hold_pattern {^hold[0-9]+$}
+
+# file size and time of a layout, so that a report can be matched to the database it was made from
+proc stamp {file} {
+    list [file size $file] [file mtime $file]
+}
+
+# chip figures from the level reports
+if {$overall} {
+    line "level            chip, from the reports of [join $levels {, }]"
+    set level_reports {}
+    foreach name $levels {
+        dict set level_reports $name build/$name/reports/layout_checks.rpt
+    }
+    if {[info exists ::env(LEVEL_REPORTS)]} {
+        foreach entry $::env(LEVEL_REPORTS) {
+            lassign [split $entry =] name file
+            dict set level_reports $name $file
+        }
+    }
+    set figures {}
+    foreach name $levels {
+        set file [dict get $level_reports $name]
+        if {![file readable $file]} {
+            check inputs 0 "$file cannot be read"
+            finish
+        }
+        set handle [open $file]
+        set text [read $handle]
+        close $handle
+        if {![regexp -line {^layout\s+(\S+)\s+(\d+)\s+(\d+)$} $text -> layout size mtime]} {
+            check inputs 0 "$file names no layout"
+            finish
+        }
+        set fresh [expr {[file exists $layout] && [stamp $layout] eq [list $size $mtime]}]
+        check fresh $fresh "$file against $layout"
+        regexp -line {^(\d+) passed, (\d+) failed$} $text -> level_passed level_failed
+        check level [expr {[info exists level_failed] && $level_failed == 0}] \
+            "$name: [expr {[info exists level_failed] ? "$level_passed passed, $level_failed failed" : "no verdict"}]"
+        unset -nocomplain level_failed
+        foreach {all key value} [regexp -all -line -inline {^figure\s+(\S+)\s+(.*)$} $text] {
+            dict set figures $name $key $value
+        }
+    }
+    foreach name $levels {
+        foreach key {cells slvt_cells cell_um2 hold_um2} {
+            if {![dict exists $figures $name $key]} {
+                check inputs 0 "the report of $name gives no $key"
+                finish
+            }
+        }
+    }
+
+    # copies of each partition, and their outlines as the top places them
+    set copies [dict create fernleaf_pol 1]
+    foreach {part planned} {fp_policer 4 fp_packer 1} {
+        set found 0
+        set outline ""
+        if {[dict exists $figures fernleaf_pol copies_$part]} {
+            lassign [dict get $figures fernleaf_pol copies_$part] found outline_width outline_height
+            set outline [list $outline_width $outline_height]
+        }
+        dict set copies $part $found
+        check copies [expr {$found == $planned}] "$found of $part in the top, planned $planned"
+        set die [expr {[dict exists $figures $part die] ? [dict get $figures $part die] : ""}]
+        check outline_match [expr {$die ne "" && $die eq $outline}] "$part die {$die}, placed in the top as {$outline}"
+    }
+
+    set cells 0
+    set slvt_cells 0
+    set cell_um2 0.0
+    set hold_um2 0.0
+    foreach name $levels {
+        set times [dict get $copies $name]
+        set cells [expr {$cells + $times * [dict get $figures $name cells]}]
+        set slvt_cells [expr {$slvt_cells + $times * [dict get $figures $name slvt_cells]}]
+        set cell_um2 [expr {$cell_um2 + $times * [dict get $figures $name cell_um2]}]
+        set hold_um2 [expr {$hold_um2 + $times * [dict get $figures $name hold_um2]}]
+    }
+    set slvt_share [percent $slvt_cells $cells]
+    check slvt [expr {$slvt_share <= $slvt_limit}] \
+        [format "%.1f %% of %d cells, at most %.0f %%" $slvt_share $cells $slvt_limit]
+    set hold_share [percent $hold_um2 $cell_um2]
+    check hold_buffers [expr {$hold_share < $hold_limit}] \
+        [format "%.1f %% of %.1f um2 of cells, under %.0f %%" $hold_share $cell_um2 $hold_limit]
+    finish
+}
+
+# one level
+source flow/platform.tcl
+source flow/settings/$level.tcl
+if {![info exists block_sizes]} {
+    set block_sizes {}
+}
+set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "build/$level/final.odb"}]
+line "level            $level"
+if {![file readable $layout]} {
+    check inputs 0 "$layout cannot be read"
+    finish
+}
+set layout_stamp [stamp $layout]
+if {[catch {read_db $layout} message]} {
+    check inputs 0 "$layout cannot be read: $message"
+    finish
+}
+set block [ord::get_db_block]
+if {$block eq "NULL" || [$block getName] ne $level} {
+    check inputs 0 "$layout holds no block $level"
+    finish
+}
+line "layout           $layout [join $layout_stamp { }]"
+set dbu [$block getDefUnits]
+proc microns {value} {
+    expr {$value / double($::dbu)}
+}
+set die [$block getDieArea]
+set die_x1 [$die xMin]
+set die_y1 [$die yMin]
+set die_x2 [$die xMax]
+set die_y2 [$die yMax]
+set die_width [microns [expr {$die_x2 - $die_x1}]]
+set die_height [microns [expr {$die_y2 - $die_y1}]]
+line [format "figure die %.3f %.3f" $die_width $die_height]
+
+# cells, with memories and partitions apart
+# Fill, decap and taps carry no logic, so they count in neither the SLVT share nor the cell area.
+set cells 0
+set slvt_cells 0
+set cell_area 0
+set tap_area 0
+set macro_area 0
+set hold_cells 0
+set hold_area 0
+set partitions {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set area [expr {wide([$master getWidth]) * [$master getHeight]}]
+    if {[$master isBlock]} {
+        if {[dict exists $block_sizes $name]} {
+            lappend partitions $inst
+        }
+        incr macro_area $area
+        continue
+    }
+    if {[regexp $filler_pattern $name]} {
+        continue
+    }
+    if {[$master getType] eq "CORE_WELLTAP"} {
+        incr tap_area $area
+        continue
+    }
+    incr cells
+    incr cell_area $area
+    if {[string match *_SL $name]} {
+        incr slvt_cells
+    }
+    if {[regexp $hold_pattern [$inst getName]]} {
+        incr hold_cells
+        incr hold_area $area
+    }
+}
+set cell_um2 [microns [microns $cell_area]]
+set hold_um2 [microns [microns $hold_area]]
+line "figure cells $cells"
+line "figure slvt_cells $slvt_cells"
+line [format "figure cell_um2 %.3f" $cell_um2]
+line [format "figure hold_um2 %.3f" $hold_um2]
+foreach part [dict keys $block_sizes] {
+    set found [lmap inst $partitions {expr {[[$inst getMaster] getName] eq $part ? $inst : [continue]}}]
+    set master [[ord::get_db] findMaster $part]
+    if {$master ne "NULL"} {
+        line [format "figure copies_%s %d %.3f %.3f" $part [llength $found] [microns [$master getWidth]] [microns [$master getHeight]]]
+    }
+}
+
+# utilization over the core
+set core [$block getCoreArea]
+set core_area [expr {wide([$core dx]) * [$core dy]}]
+set utilization [percent [expr {$cell_area + $tap_area + $macro_area}] $core_area]
+set detail [format "%.1f %%: %.1f um2 of cells with taps and %.1f um2 of macros over %.1f um2 of core" $utilization \
+    [microns [microns [expr {$cell_area + $tap_area}]]] [microns [microns $macro_area]] [microns [microns $core_area]]]
+if {$utilization_target eq ""} {
+    check utilization 1 "$detail, no target at this level"
+} else {
+    set low [expr {$utilization_target - $utilization_below}]
+    set high [expr {$utilization_target + $utilization_above}]
+    check utilization [expr {$utilization >= $low && $utilization <= $high}] "$detail, target $utilization_target %, $low to $high"
+}
+
+# channels between partitions and bands above and below them
+if {[llength $partitions]} {
+    set boxes [lsort -integer -index 1 [lmap inst $partitions {
+        set box [$inst getBBox]
+        list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]]
+    set widths {}
+    set narrowest_ok 1
+    foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+        set gap [microns [expr {[lindex $right 1] - [lindex $left 3]}]]
+        lappend widths [format "%s-%s %.3f" [lindex $left 0] [lindex $right 0] $gap]
+        if {$gap <= 0 || $gap > $channel_limit} {
+            set narrowest_ok 0
+        }
+    }
+    check channels $narrowest_ok "[join $widths {, }] um, at most $channel_limit"
+    set south [tcl::mathfunc::min {*}[lmap box $boxes {microns [expr {[lindex $box 2] - $die_y1}]}]]
+    set north [tcl::mathfunc::min {*}[lmap box $boxes {microns [expr {$die_y2 - [lindex $box 4]}]}]]
+    check bands [expr {$south <= $band_limit && $north <= $band_limit}] \
+        [format "south %.3f um, north %.3f um, at most %s" $south $north $band_limit]
+}
+
+# outline of the top
+if {[llength $partitions]} {
+    set aspect [expr {$die_width / $die_height}]
+    lassign $aspect_band aspect_low aspect_high
+    check aspect [expr {$aspect >= $aspect_low && $aspect <= $aspect_high}] \
+        [format "%.3f x %.3f um, %.2f:1, within %s to %s" $die_width $die_height $aspect $aspect_low $aspect_high]
+}
+
+# die edges that each signal pin touches
+set tolerance [expr {round($edge_tolerance * $dbu)}]
+set pin_edges {}
+set pin_centres {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set edges {}
+    set centre ""
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box yMax] >= $die_y2 - $tolerance} { lappend edges north }
+            if {[$box yMin] <= $die_y1 + $tolerance} { lappend edges south }
+            if {[$box xMin] <= $die_x1 + $tolerance} { lappend edges west }
+            if {[$box xMax] >= $die_x2 - $tolerance} { lappend edges east }
+            set centre [list [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]] [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]]]
+        }
+    }
+    dict set pin_edges [$bterm getName] [lsort -unique $edges]
+    dict set pin_centres [$bterm getName] $centre
+}
+set port_names [lsort -dictionary [dict keys $pin_edges]]
+proc on_edge {name side} {
+    set edges [dict get $::pin_edges $name]
+    expr {[llength $edges] == 1 && [lindex $edges 0] eq $side}
+}
+
+# pins against the sides of the flow settings
+set grouped {}
+set misplaced {}
+foreach group $pin_groups {
+    set patterns [lassign $group side first last]
+    foreach pattern $patterns {
+        if {[regexp {^(.*)\[(\d+):(\d+)\]$} $pattern -> bus high low]} {
+            set names {}
+            for {set bit $low} {$bit <= $high} {incr bit} {
+                lappend names "$bus\[$bit\]"
+            }
+        } else {
+            set names [lsearch -all -inline -glob $port_names $pattern]
+        }
+        foreach name $names {
+            if {[dict exists $grouped $name]} {
+                continue
+            }
+            dict set grouped $name 1
+            if {![dict exists $pin_edges $name]} {
+                lappend misplaced "$name missing"
+            } elseif {![on_edge $name $side]} {
+                lappend misplaced "$name on {[dict get $pin_edges $name]}, set $side"
+            }
+        }
+    }
+}
+foreach name $port_names {
+    if {![dict exists $grouped $name]} {
+        lappend misplaced "$name in no pin group"
+    }
+}
+check pin_sides [expr {![llength $misplaced]}] [string trim "[llength $port_names] signal pins, [llength $misplaced] off their side [lrange $misplaced 0 3]"]
+
+# pins of the top against the floorplan of the specification
+if {[llength $partitions]} {
+    set middle [expr {($die_x1 + $die_x2) / 2.0 / $dbu}]
+    set misplaced {}
+    foreach name $port_names {
+        lassign [dict get $pin_centres $name] x y
+        if {$x eq ""} {
+            lappend misplaced "$name unplaced"
+            continue
+        }
+        if {[string match desc* $name]} {
+            set ok [expr {[on_edge $name north] && $x >= $middle}]
+            set rule "east half of the north edge"
+        } elseif {[string match ext* $name]} {
+            set ok [expr {[on_edge $name south] && $x <= $middle}]
+            set rule "west half of the south edge"
+        } elseif {[string match apb_* $name] || [string match scan_* $name] || $name in {pclk presetn}} {
+            set ok [on_edge $name west]
+            set rule "west edge"
+        } elseif {$name in {clk rst_n}} {
+            set ok [expr {[on_edge $name north] && abs($x - $middle) <= $middle_reach}]
+            set rule "north edge within $middle_reach um of the middle"
+        } else {
+            set ok 0
+            set rule "a rule of the floorplan"
+        }
+        if {!$ok} {
+            lappend misplaced [format "%s at %.3f %.3f, not on the %s" $name $x $y $rule]
+        }
+    }
+    check pin_plan [expr {![llength $misplaced]}] \
+        [string trim [format "%d ports, %d misplaced, middle at %.3f um %s" [llength $port_names] [llength $misplaced] $middle [lrange $misplaced 0 3]]]
+}
+
+# threshold voltage mix and hold repair
+set slvt_share [percent $slvt_cells $cells]
+check slvt [expr {$slvt_share <= $slvt_limit}] [format "%.1f %% of %d cells (%d SLVT), at most %.0f %%" $slvt_share $cells $slvt_cells $slvt_limit]
+set hold_share [percent $hold_area $cell_area]
+check hold_buffers [expr {$hold_share < $hold_limit}] \
+    [format "%.1f %% of %.1f um2 of cells (%d buffers, %.1f um2), under %.0f %%" $hold_share $cell_um2 $hold_cells $hold_um2 $hold_limit]
+
+finish

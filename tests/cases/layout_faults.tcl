@@ -1,0 +1,102 @@
+# usage: LAYOUT=odb FAULT="name ..." OUT=odb laypnr tests/cases/layout_faults.tcl, from the project root
+# Writes a copy of a routed layout with the faults named, which scripts/check_layout.tcl must refuse.
+
+source flow/platform.tcl
+read_db $::env(LAYOUT)
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+
+proc logic_cells {} {
+    global block filler_pattern
+    lmap inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp $filler_pattern [$master getName]] || [$master getType] eq "CORE_WELLTAP"} {
+            continue
+        }
+        set inst
+    }
+}
+proc move_pin {name layer x y} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+}
+
+foreach fault $::env(FAULT) {
+    switch $fault {
+        utilization {
+            # every third logic cell removed
+            set count 0
+            foreach inst [logic_cells] {
+                if {[incr count] % 3 == 0 && ![$inst isDoNotTouch]} {
+                    odb::dbInst_destroy $inst
+                }
+            }
+        }
+        slvt {
+            # four cells in ten swapped to their SLVT twin
+            set count 0
+            foreach inst [logic_cells] {
+                set name [[$inst getMaster] getName]
+                if {[incr count] % 10 < 4 && ![$inst isDoNotTouch] && [regsub {_(R|L)$} $name _SL twin]} {
+                    set master [[ord::get_db] findMaster $twin]
+                    if {$master ne "NULL"} {
+                        $inst swapMaster $master
+                    }
+                }
+            }
+        }
+        hold {
+            # buffers under the hold repair's names until they hold 15 % of the cell area
+            set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+            set buffer_area [expr {double([$master getWidth]) * [$master getHeight]}]
+            set cell_area 0.0
+            set hold_area 0.0
+            foreach inst [logic_cells] {
+                set area [expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+                set cell_area [expr {$cell_area + $area}]
+                if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+                    set hold_area [expr {$hold_area + $area}]
+                }
+            }
+            set number 900000
+            while {$hold_area < 0.15 * $cell_area} {
+                odb::dbInst_create $block $master hold[incr number]
+                set hold_area [expr {$hold_area + $buffer_area}]
+                set cell_area [expr {$cell_area + $buffer_area}]
+            }
+        }
+        pin_side {
+            # a configuration pin moved from the south edge to the north edge
+            move_pin cfg_req M5 [expr {[$die xMax] / 2.0 / $dbu}] [expr {[$die yMax] / double($dbu)}]
+        }
+        pin_plan {
+            # a descriptor pin on the west half of the north edge, an APB pin on the south edge
+            set north [expr {[$die yMax] / double($dbu)}]
+            move_pin {desc0_data[0]} M5 [expr {[$die xMax] / 4.0 / $dbu}] $north
+            move_pin apb_psel M5 40.0 0.0
+        }
+        channel {
+            # policer 1 moved 3 um west, which widens its channel to policer 2
+            set inst [$block findInst u_pol1]
+            lassign [$inst getLocation] x y
+            set status [$inst getPlacementStatus]
+            $inst setPlacementStatus PLACED
+            $inst setLocation [expr {$x - 3 * $dbu}] $y
+            $inst setPlacementStatus $status
+        }
+        aspect {
+            # the die made 40 um taller
+            $block setDieArea [odb::Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 40 * $dbu}]]
+        }
+        default {
+            puts stderr "unknown fault $fault"
+            exit 2
+        }
+    }
+}
+file mkdir [file dirname $::env(OUT)]
+write_db $::env(OUT)
