@@ -28,4 +28,5 @@ foreach {control visible} {
     lappend options -display_option [list $control $visible]
 }
 file mkdir doc/images
-save_image -width $picture_width {*}$options doc/images/${level}_place.png
+set name [expr {$stage eq "5_place" ? "place" : $stage}]
+save_image -width $picture_width {*}$options doc/images/${level}_${name}.png
