@@ -16,10 +16,7 @@ From the edge at which the first ``rst_n`` has acted, both ``extN_vld`` and both
 compared in every ``clk`` cycle, and ``extN_data`` must hold its last words (zero after ``rst_n``) while
 ``extN_vld`` is 0. Every APB response and read value is checked. ``apb_prdata`` must be 0 except in the
 completion of a read, ``apb_pslverr`` may be 1 only with ``apb_pready``, and a transfer that crosses to ``clk``
-must have two wait states. The bench also watches the configuration port of each of the five partitions inside
-the top (Fernleaf-POL specification, Configuration port), from the first cycle in which that partition's
-``rst_n`` is low: ``cfg_rdata`` and ``cfg_err`` must be 0 in every cycle without ``cfg_ack``, because the top
-merges the partitions' read data by OR. ``scan_out`` is not checked. Outputs are sampled 10 ps before each rising edge and
+must have two wait states. ``scan_out`` is not checked. Outputs are sampled 10 ps before each rising edge and
 inputs change at the falling edge, so the same bench runs on RTL and on zero-delay netlists, four-state or from
 random states. Every meter in use is initialized with a bucket write after reset.
 
@@ -128,9 +125,11 @@ Runs
 R6, R8, R11, R12, R13 and R14 are covered by the flow and sign-off, not by the testbench. The ten runs take
 about 10 s together in the simulator that sign-off uses. All but ``test=handshake`` run ``clk`` at 0.909 ns.
 One mutant is known to change no output: reading all four banks of a pipe at once, where only the bank that
-the index selects is used. At the policer's own level, a nonzero reset value of the partition's ``cfg_rdata``
-survived the first whole sign-off run, since the top reads that bus only with an acknowledge. The check of the
-partition configuration ports above fails it in every run (seen with bit 3 of the reset value set).
+the index selects is used. At the policer's own level a second one survives: a nonzero reset value of the
+partition's ``cfg_rdata``. The partition's reset ends one cycle after the top's (Fernleaf-POL specification,
+Reset tree), its next cycle loads 0, and the top's configuration master takes the merged read data only with
+an acknowledge, so the value reaches no port. A bench that watched the partition's port from inside the top
+failed this mutant, but sign-off allows the bench only the top's ports, so that check is not kept.
 
 Weaknesses
 ----------
