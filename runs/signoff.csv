@@ -1,4 +1,19 @@
 name,figure,value
+fernleaf_pol,bench_latency_cycles,17
+fernleaf_pol,bench_throughput_pct,100
+fernleaf_pol,cell_area_um2,1188.68
+fernleaf_pol,core_area_um2,75830.8
+fernleaf_pol,die_area_um2,77460.7
+fernleaf_pol,excepted_endpoints,340
+fernleaf_pol,exceptions,9
+fernleaf_pol,hold_slack_ns,0.009202
+fernleaf_pol,max_delays_ns,5.909
+fernleaf_pol,period_ns,0.909
+fernleaf_pol,power_mw,112.333
+fernleaf_pol,setup_slack_ns,0.118691
+fernleaf_pol,synth_cells,3160
+fernleaf_pol,timed_endpoints,7248
+fernleaf_pol,wire_length_um,219981
 fp_packer,bench_latency_cycles,17
 fp_packer,bench_throughput_pct,100
 fp_packer,cell_area_um2,1823.14
