@@ -17,7 +17,7 @@ export THREADS
 PYTHON_EXE ?= python3
 export PYTHON_EXE
 
-.PHONY: all sram-view views route-top route-all final-views cts grt drt final synth floorplan pdn gpl place early equivalence constraints check-floorplan bump-sources check-bump-sources synth-all place-all ci-flow ci clean FORCE
+.PHONY: all sram-view views route-top route-all final-views cts grt drt final synth floorplan pdn gpl place early equivalence constraints check-floorplan bump-sources check-bump-sources pictures synth-all place-all ci-flow ci signoff clean FORCE
 all: place-all
 
 # sources of each level
@@ -244,6 +244,13 @@ check-bump-sources: build/fernleaf_pol/final.def scripts/bump_sources.py
 	@cmp -s signoff/fernleaf_pol.toml build/fernleaf_pol/reports/bump_sources.toml || \
 	    { echo "signoff/fernleaf_pol.toml: feed points differ from the final layout, run make bump-sources"; exit 1; }
 
+# layout pictures for the documents, drawn by the open layout viewer from the final DEF of each level
+pictures: $(foreach level,$(LEVELS),build/$(level)/final.def)
+	for level in $(LEVELS); do \
+	    LEVEL=$$level BUILD=build/$$level PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen \
+	        openroad -exit -no_init -no_splash flow/picture.tcl 2>&1 | tee build/$$level/logs/picture_final.log; \
+	done
+
 synth-all: $(foreach level,$(LEVELS),build/$(level)/1_synth.v)
 place-all: $(foreach level,$(LEVELS),build/$(level)/5_place.odb)
 
@@ -271,6 +278,10 @@ ci-flow:
 
 ci:
 	bash scripts/ci.sh
+
+# every level from its sources to GDS, the whole sign-off run at each, and the own checks of the layouts
+signoff:
+	bash scripts/signoff.sh
 
 clean:
 	rm -rf $(BUILD)

@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# every level rebuilt to GDS, the whole sign-off run at each level, then the project's own checks of the
+# final layouts; the summary lists every step, and any failure fails the whole
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/signoff_logs
+mkdir -p "$logs"
+failures=()
+
+step() {
+    local name="$1"
+    shift
+    local start=$SECONDS
+    if "$@" >"$logs/$name.log" 2>&1; then
+        echo "pass  $name ($((SECONDS - start)) s)"
+    else
+        failures+=("$name")
+        echo "FAIL  $name ($((SECONDS - start)) s)"
+        tail -n 8 "$logs/$name.log" | sed 's/^/      /'
+    fi
+}
+
+# A sign-off run ends in SIGNOFF PASS, OPEN (what fails is pending), PARTIAL, FAIL or ERROR. Only PASS
+# and OPEN count here, and OPEN is named in the summary.
+signoff_level() {
+    local level="$1"
+    signoff run "signoff/$level.toml" || return 1
+    grep -qE '"verdict": "(PASS|OPEN)"' "build/signoff/$level/report.json"
+}
+
+step layouts make route-all final-views sram-view route-top build/fernleaf_pol/final.def
+step bump-sources make check-bump-sources
+
+for level in fp_policer fp_packer fernleaf_pol; do
+    step "signoff-$level" signoff_level "$level"
+done
+
+step scan-shift make scan-shift-all
+step reset-check make reset-check-all
+step flat-timing make flat-timing
+step boundary-skew make boundary-skew
+step clock-slew make clock-slew-all
+step layout-checks make check-layout-all
+step workload make check-workload
+
+# each own check refuses a faulty case
+for check in scan-shift reset-check check-layout clock-slew flat-timing boundary-skew check-workload; do
+    step "$check-bad" make "$check-bad"
+done
+
+echo
+for level in fp_policer fp_packer fernleaf_pol; do
+    [ -f "build/signoff/$level/report.json" ] && \
+        echo "$level: $(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["verdict"])' "build/signoff/$level/report.json")"
+done
+if [ "${#failures[@]}" -gt 0 ]; then
+    echo "signoff: failed: ${failures[*]}"
+    exit 1
+fi
+echo "signoff: every step passed"
