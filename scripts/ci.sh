@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# the project's test command: sign-off groups that need no layout, the policer's flow
-# through global placement, equivalence, early sign-off and the floorplan checker
+# the project's test command: sign-off groups that need no layout (coverage among them), the policer's flow
+# through global placement, equivalence, early sign-off, the floorplan checker, and every level routed with
+# the own checks of the final layouts
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -39,7 +40,7 @@ step() {
 levels="fp_policer fp_packer fernleaf_pol"
 
 for level in $levels; do
-    step "function-$level" signoff run "signoff/$level.toml" -j "$jobs" --only lock,design,bench --out "build/signoff/$level.function"
+    step "function-$level" signoff run "signoff/$level.toml" -j "$jobs" --only lock,design,bench,coverage --out "build/signoff/$level.function"
 done
 
 step mutants signoff run signoff/fernleaf_pol.toml -j "$jobs" --only mutants --out build/signoff/fernleaf_pol.mutants
@@ -48,13 +49,26 @@ step flow-policer make ci-flow
 step equivalence-policer make equivalence LEVEL=fp_policer
 step floorplan-policer make check-floorplan LEVEL=fp_policer
 
-step flow-all make place-all final-views sram-view
+step flow-all make place-all final-views sram-view route-top build/fernleaf_pol/final.def
 for level in fp_packer fernleaf_pol; do
     step "floorplan-$level" make check-floorplan LEVEL="$level"
 done
 for level in $levels; do
     step "early-$level" signoff run "signoff/$level.toml" -j "$jobs" --early "build/$level/5_place.def"
 done
+
+# own checks of the final layouts, and of the workload that the top's bench run printed
+step bump-sources make check-bump-sources
+for check in scan-shift-all reset-check-all check-layout-all clock-slew-all flat-timing boundary-skew; do
+    step "$check" make "$check"
+done
+step workload make check-workload WORKLOAD_LOG="build/signoff/fernleaf_pol.function/bench/run.test=workload,seed=1.log"
+
+# each own check refuses a faulty case
+for check in scan-shift reset-check check-layout clock-slew flat-timing boundary-skew; do
+    step "$check-bad" make "$check-bad"
+done
+step check-workload-bad make check-workload-bad WORKLOAD_LOG="build/signoff/fernleaf_pol.function/bench/run.test=workload,seed=1.log"
 
 echo
 [ "$listed" -gt 0 ] && echo "$listed listed misses (signoff/pending)"
