@@ -99,5 +99,35 @@ figure that the stage reached does not give.
      - 0
      - 1,253 + 56,060
 
-The records: 2026-12-25-trial.rst, 2026-12-25-partitions-routed.rst and 2026-12-25-signoff-first.rst.
+   * - signed off
+     - ``fp_policer``
+     - sign-off, SIGNOFF PASS
+     - +50.5
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0
+     - 4,481 + 2,247
+   * - signed off
+     - ``fp_packer``
+     - sign-off, SIGNOFF PASS
+     - +127.8
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 1,823
+   * - signed off
+     - ``fernleaf_pol``
+     - sign-off, SIGNOFF PASS
+     - +118.7
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 1,189 + 56,060
+
+The records: 2026-12-25-trial.rst, 2026-12-25-partitions-routed.rst, 2026-12-25-signoff-first.rst and
+2026-12-25-signoff-pass.rst. The rows named signed off give the sign-off command's own figures, from its own
+extraction.
 runs/signoff.csv is the figure record that the sign-off command writes with ``--record``.

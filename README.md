@@ -6,62 +6,83 @@ three-color meters (RFC 2698, color-aware), and returns the ACL result, the mete
 indices in two 64-bit extension words with a CRC-16, exactly 17 cycles later. It is built as a top level
 with four hardened policer partitions, each with eight 128x64 1R1W SRAMs, and one packer partition.
 
-![Fernleaf-POL placed, west to east: top region, packer, policers 0 to 3](doc/images/fernleaf_pol_place.png)
+![Fernleaf-POL routed, west to east: top region, packer, policers 0 to 3](doc/images/fernleaf_pol_final.png)
 
 ## Status
 
-The trial netlist is complete: the specification, the reference model, the full-size RTL and its
-testbench, constraints by mode, and every level synthesized and placed on its designed floorplan at
-1.1 GHz. All three levels are also routed to GDS, the top against the routed partitions. A whole
-sign-off run gave SIGNOFF PASS for the packer partition. The policer's run is OPEN, with every check passed
-but its static drop on VSS (0.539% against 0.5%). The top is not signed off: its second run passed every
-check but levels, which waits for the policer, and its figure record. The RTL is not frozen. The
-figures come from the runs recorded in runs/ (placement from commit `Resize the partitions to the current
-netlists`, partition routing from `Add clock tree, global and detailed routing`, the top's routing from
-`Route the top against the partitions' routed views`, the bench and mutants from `Testbench: read the
-stamp over several ticks`).
+Every level is routed to GDS and signed off: a whole sign-off run in both modes, `func` and `shift`, at SS
+and FF gave SIGNOFF PASS for `fp_policer`, `fp_packer` and then `fernleaf_pol`, the top against the
+partitions' routed layouts and fed from the bump sites (runs/2026-12-25-signoff-pass.rst). Scan chains,
+clock trees, routing and the project's own checks of the final layouts (scan shift through every chain,
+four-state reset, clock slew at every tree pin, flat timing across the hierarchy, boundary skew,
+utilization, channels, outline and pin sides, SLVT and hold-buffer shares, latency and throughput) run in
+CI and in `make signoff`. Nothing stands in signoff/pending. The B0 hold-and-transition ECO has not been
+run.
+
+RTL freeze: the RTL (rtl/ and models/) is frozen as of commit `a284227` (Set the policer's profile table to
+8 entries), the last commit that changed it. From here an RTL change needs a reason from a report, a review
+or a failing test. The die outline that the measured utilizations give is 634.716 x 122.040 um, a die area
+of 77,460.7 um2 (5.20:1), with policer partitions of 132.732 x 99.360 um (54.4% utilization, target 53%)
+and a packer of 48.600 x 68.040 um (61.2%, target 58%).
+
+The figures below come from the sign-off runs of commit `dcfde32` (Record: fernleaf_pol SIGNOFF PASS) and
+from the own checks on the same layouts, unless the table names an earlier run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| throughput | 1 descriptor per pipe per cycle | 100% | bench `test=workload` |
-| latency | fixed, at most 20 cycles | 17, every descriptor | bench `test=workload` |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | sign-off mutant check at the top |
-| placed setup slack at SS, `func`, ideal clocks | no worse than -45 ps | policer +52.7 ps, packer +124.2 ps, top +49.4 ps | runs/2026-12-25-trial.rst |
-| routed setup slack at SS, flow's extraction | met | policer +46.6 ps, packer +117.7 ps, top +92.0 ps | runs/2026-12-25-partitions-routed.rst |
-| routed hold slack at FF, flow's extraction | met | policer +8.3 ps, packer +7.3 ps, top +5.7 ps | runs/2026-12-25-partitions-routed.rst |
-| skew across partition boundaries, SS and FF | within 40 ps | at most 25.5 ps | top's final stage report |
-| clock slew | at most 100 ps | policer 75.3 ps, packer 65.4 ps, top 67.6 ps (flow's reading) | runs/2026-12-25-partitions-routed.rst |
-| SRAM input hold slack without delay cells | at least 15 ps | 30.0 ps before repair | runs/2026-12-25-partitions-routed.rst |
-| utilization | policer 53%, packer 58% | 53.2%, 57.9% | runs/2026-12-25-trial.rst |
-| outline | about 5:1 | 634.7 x 122.0 um (5.2:1) | runs/2026-12-25-trial.rst |
-| channels between partitions | at most 12 um | 10.15 to 10.26 um | runs/2026-12-25-trial.rst |
-| SLVT share | at most 25% of cells | policer 5.9%, packer 0.4%, top 6.6%, routed | runs/ |
+| whole sign-off run, both modes, SS and FF | SIGNOFF PASS at every level | PASS at all three levels | runs/2026-12-25-signoff-pass.rst |
+| throughput | 1 descriptor per pipe per cycle | 100% | bench `test=workload`, `make check-workload` |
+| latency | fixed, at most 20 cycles | 17, every descriptor | bench `test=workload`, `make check-workload` |
+| setup slack at SS, `func` | met | policer +50.5 ps, packer +127.8 ps, top +118.7 ps | sign-off |
+| hold slack at FF, both modes | met | policer +4.1 ps, packer +6.9 ps, top +9.2 ps | sign-off |
+| clock slew, every tree pin, each corner and mode | at most 100 ps | policer 76.9 ps, packer 65.5 ps, top 80.7 ps (`pclk`), all at SS | `make clock-slew-all` |
+| skew across partition boundaries, SS and FF | within 40 ps | 38.9 ps at SS (top to packer), 18.4 ps at FF | `make boundary-skew` |
+| flat timing across the levels, both modes | met | setup +47.2 ps at SS, hold +7.5 ps at FF; across boundaries +126 ps and +25.9 ps | `make flat-timing` |
+| SRAM input hold slack without delay cells | at least 15 ps | 28.8 ps before repair | policer clock tree stage |
+| static IR drop | 3% per rail (2.5% top, 0.5% per partition) | policer 0.365%, packer 0.221%, top 2.259% (bump feeds) | sign-off |
+| power | estimate | top 112.3 mW (policer 25.12 mW each, packer 5.32 mW) | sign-off |
+| coverage | 90% of lines and branches | policer 100%, 100%; packer 100%, 100%; top 99.3%, 98.7% | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 in control | top 100%, 95% in control | sign-off mutant check at the top |
+| utilization | policer 53%, packer 58% | 54.4%, 61.2% routed | `make check-layout-all` |
+| outline | about 5:1 | 634.7 x 122.0 um (5.20:1) | `make check-layout-all` |
+| channels between partitions | at most 12 um | 10.15 to 10.26 um, bands 10.8 and 11.9 um | `make check-layout-all` |
+| SLVT share | at most 25% of cells | policer 6.0%, packer 0.4%, top 9.2%, chip 5.9% | `make check-layout-all` |
+| hold buffers | under 10% of cell area | policer 1.3%, packer 2.2%, top 5.4%, chip 1.6% | `make check-layout-all` |
 | cells at first synthesis | estimates 24,000 / 18,000 / 8,000 | 24,489 / 8,245 / 3,165 | runs/2026-12-25-trial.rst |
-| placed cells | about 122,000 | 150,118 (4 x 32,154 + 9,709 + 11,793) | runs/2026-12-25-trial.rst |
-| whole sign-off run, both modes, SS and FF | SIGNOFF PASS at every level | packer PASS; policer OPEN (drop); top FAIL on levels and record only | runs/2026-12-25-signoff-first.rst |
-| static IR drop | 3% per rail (2.5% top, 0.5% per partition) | packer passes; policer 0.539% on VSS; top passes when fed over every M9 strap, bump feeds not yet modeled | runs/2026-12-25-signoff-first.rst |
-| hold buffers, B0 ECO | under 10% of area, 3% of instances | not run yet | |
+| placed cells | about 122,000 | 139,686 routed without fill (4 x 29,959 + 10,040 + 9,810) | `make check-layout-all` |
+| B0 ECO | under 10% hold buffers, 3% of instances | not run yet | |
 
 ## Sign-off
 
 The project's sign-off is the installed `signoff` command, which the project needs and does not contain.
 Each level has its configuration in signoff/ (`fp_policer.toml`, `fp_packer.toml`, `fernleaf_pol.toml`),
 which includes the locked limits of the same name. Only SIGNOFF PASS at every level counts as signed off.
-Items not met yet stand in signoff/pending.
+Items not met stand in signoff/pending, which is empty at present and then absent. `make signoff` rebuilds
+every level from its sources to GDS, runs the whole sign-off command at each level, partitions first, and then
+the own checks of the final layouts, each also on a faulty case that it must refuse.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs `signoff run --only lock,design,bench` at
-every level, the mutant check at the top, the policer's flow through placement with its checks,
-equivalence of that netlist with the RTL, the floorplan checker, and early sign-off on every placed level.
+The test command is `make ci`, which `.ci/run` calls. It runs `signoff run --only lock,design,bench,coverage`
+at every level, the mutant check at the top, the policer's flow through placement with its checks,
+equivalence of that netlist with the RTL, the floorplan checker, every level routed to GDS (the top against
+the routed partitions), early sign-off on every placed level, and the own checks of the final layouts, each
+also on its faulty case.
 
 | Command | Result |
 |---|---|
 | `make synth LEVEL=fp_policer` | synthesized netlist in build/fp_policer/1_synth.v |
 | `make place LEVEL=...` | floorplan, power grid, global placement with scan, legal placement |
 | `make place-all views` | every level placed, partition views at SS, TT and FF |
+| `make final-views route-top` | partitions routed with their views at each corner, then the top routed to GDS |
 | `make equivalence LEVEL=fp_policer` | the placed netlist proved equal to the RTL |
 | `make check-floorplan LEVEL=...` | placement held to the floorplan and scan targets |
+| `make scan-shift-all reset-check-all` | scan shift through every chain and the four-state reset check, on the routed netlists |
+| `make clock-slew-all flat-timing boundary-skew` | clock slew at every tree pin, flat timing across the levels, skew across every boundary |
+| `make check-layout-all check-workload` | utilization, channels, outline, pin sides, SLVT and hold-buffer shares; latency and throughput |
+| `make bump-sources` | the top's feed points under the bumps, written into its sign-off configuration |
+| `make pictures` | the layout picture of each level in doc/images |
+| `make signoff` | every level rebuilt to GDS, the whole sign-off run at each, then every own check |
 | `make ci` | the test command above |
 
 build/ should be a link to a folder under /var/cache. The tools that run each step, their versions and
