@@ -17,7 +17,7 @@ export THREADS
 PYTHON_EXE ?= python3
 export PYTHON_EXE
 
-.PHONY: all sram-view views route-top route-all final-views cts grt drt final synth floorplan pdn gpl place early equivalence constraints check-floorplan bump-sources check-bump-sources pictures synth-all place-all ci-flow ci signoff clean FORCE
+.PHONY: all sram-view views route-top route-all final-views cts grt drt final synth floorplan pdn gpl place early equivalence constraints check-floorplan bump-sources check-bump-sources check-bump-sources-bad pictures synth-all place-all ci-flow ci signoff clean FORCE
 all: place-all
 
 # sources of each level
@@ -237,12 +237,24 @@ bump-sources: build/fernleaf_pol/final.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py $< signoff/fernleaf_pol.toml
 
 # the committed feed points must match the final layout
+BUMP_CONFIG ?= signoff/fernleaf_pol.toml
 check-bump-sources: build/fernleaf_pol/final.def scripts/bump_sources.py
 	@mkdir -p build/fernleaf_pol/reports
-	cp signoff/fernleaf_pol.toml build/fernleaf_pol/reports/bump_sources.toml
+	cp $(BUMP_CONFIG) build/fernleaf_pol/reports/bump_sources.toml
 	python3 scripts/bump_sources.py $< build/fernleaf_pol/reports/bump_sources.toml
-	@cmp -s signoff/fernleaf_pol.toml build/fernleaf_pol/reports/bump_sources.toml || \
-	    { echo "signoff/fernleaf_pol.toml: feed points differ from the final layout, run make bump-sources"; exit 1; }
+	@cmp -s $(BUMP_CONFIG) build/fernleaf_pol/reports/bump_sources.toml || \
+	    { echo "$(BUMP_CONFIG): feed points differ from the final layout, run make bump-sources"; exit 1; }
+
+# a configuration with one feed point moved must be refused
+check-bump-sources-bad: build/fernleaf_pol/final.def scripts/bump_sources.py
+	@mkdir -p build/faults
+	sed '0,/\["M9", [0-9.]*,/s//["M9", 1.000,/' signoff/fernleaf_pol.toml > build/faults/bump_sources.toml
+	@! cmp -s signoff/fernleaf_pol.toml build/faults/bump_sources.toml || { echo "no feed point was moved"; exit 1; }
+	status=0; $(MAKE) --no-print-directory check-bump-sources BUMP_CONFIG=build/faults/bump_sources.toml \
+	    > build/faults/bump_sources.log 2>&1 || status=$$?; \
+	grep -q "feed points differ" build/faults/bump_sources.log || { echo "the moved feed point was not found"; exit 1; }; \
+	if [ $$status -eq 0 ]; then echo "the check passed a moved feed point"; exit 1; fi; \
+	echo "moved feed point: refused"
 
 # layout pictures for the documents, drawn by the open layout viewer from the final DEF of each level
 pictures: $(foreach level,$(LEVELS),build/$(level)/final.def)

@@ -149,5 +149,65 @@ Weaknesses
   anyway; a command started on a high ``cfg_req`` rather than on its rise, which repeats an idempotent
   register access whose second answer comes while the master is idle; and one class-table entry's clock gate
   clocked on the other edge, which zero-delay simulation cannot tell apart.
-- Branch coverage has not been measured yet. Line coverage of the RTL by the simulator's own count was about
-  99%.
+- Sign-off's coverage check reads 100% of lines and branches at each partition and 99.3% of lines and 98.7%
+  of branches at the top, against 90%.
+
+Checks of the final layouts
+---------------------------
+
+These checks read the routed databases of each level as the flow leaves them, and never start the flow. Each
+runs in CI and in ``make signoff`` together with a faulty case that it must refuse with exit status 1, so that
+a check which cannot run is never read as a pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it reads and requires
+     - Faulty case
+   * - ``scan-shift``
+     - scan shift at 100 MHz with every other input unknown, a run of zeros, ones, alternating bits and a
+       pseudo-random sequence through every chain of the routed netlists (21 at the top, through the
+       partitions' netlists), each bit compared after the chain fills, complemented for odd lengths
+     - one flop takes the scan input of the flop before it, so that its chain is one short
+   * - ``reset-check``
+     - four states from unknown, ``rst_n`` and ``presetn`` for their shortest windows with valids, selects
+       and enables low and data unknown, then every control output and every data output with a fixed idle
+       value known for 2,000 ``clk`` cycles. At the top a second run leaves the inputs that the interface
+       ignores around reset unknown
+     - the first registers of ``rst_n`` take 1
+   * - ``flat-timing``
+     - the top with its four policers and the packer, each copy with its own parasitics, ``func`` and
+       ``shift`` at SS and FF, against each level's own sign-off figures
+     - the policer's parasitics scaled tenfold
+   * - ``boundary-skew``
+     - the clock arrivals of the launching and capturing registers of every cross-level path, within 40 ps at
+       SS and FF
+     - the packer's root clock buffer replaced by a BUFx2
+   * - ``clock-slew``
+     - every pin of every clock tree of each level at SS, TT and FF in both modes, at most 100 ps, and no
+       register or memory clock pin off every tree
+     - the packer's parasitics scaled tenfold
+   * - ``check-layout``
+     - utilization from 2 points below to 5 above its target (53% policer, 58% packer), channels and bands at
+       most 12 um, the aspect within 4.5 to 5.5, every port on its side, SLVT at most 25% of cells and hold
+       buffers under 10% of cell area, per level and for the chip
+     - nine faulty layouts, one for each rule, and stale level reports
+   * - ``check-workload``
+     - the workload's log: latency 17, throughput 100% and a passing bench
+     - five altered logs
+   * - ``check-bump-sources``
+     - the top's feed points in its sign-off configuration, written again from the final layout
+     - a point moved in the configuration
+
+Weaknesses of these checks:
+
+- With the valids held low, the valid pipelines and handshakes flush to 0 without reset, so the reset check
+  sees a missing reset on a control output only where its data outputs or the top's second run show it.
+- The gate-level runs have no timing, and only shift is simulated, never capture.
+- Flat timing uses the flow's extraction, one set for every corner, not sign-off's. In the flat session the
+  top's port budgets are taken from the mean clock arrival of every register, partition registers included.
+- The faulty cases are large faults. They show that each check fails, not how close to its limit it can see.
+- The layout checks count hold buffers by the name that hold repair gives, so buffers named otherwise by an
+  ECO would be missed.
+- The workload check does not compare the log's date with the RTL's.

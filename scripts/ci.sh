@@ -68,6 +68,7 @@ step workload make check-workload WORKLOAD_LOG="build/signoff/fernleaf_pol.funct
 for check in scan-shift reset-check check-layout clock-slew flat-timing boundary-skew; do
     step "$check-bad" make "$check-bad"
 done
+step check-bump-sources-bad make check-bump-sources-bad
 step check-workload-bad make check-workload-bad WORKLOAD_LOG="build/signoff/fernleaf_pol.function/bench/run.test=workload,seed=1.log"
 
 echo

@@ -45,7 +45,7 @@ step layout-checks make check-layout-all
 step workload make check-workload
 
 # each own check refuses a faulty case
-for check in scan-shift reset-check check-layout clock-slew flat-timing boundary-skew check-workload; do
+for check in scan-shift reset-check check-layout clock-slew flat-timing boundary-skew check-workload check-bump-sources; do
     step "$check-bad" make "$check-bad"
 done
 
