@@ -21,6 +21,9 @@ whole run in both modes at SS and FF, partitions first.
      - SIGNOFF FAIL on levels and record, fed over every M9 strap
      - SIGNOFF PASS, 29 checks, fed from the bump sites, drop 2.259% (VDD) and 1.853% (VSS)
 
+runs/excerpts/ holds the check summary of each level's passing run: the lines that the command printed for the
+policer and the top, and the same lines taken from the packer's report.json.
+
 Policer drop
 ------------
 
