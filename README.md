@@ -16,7 +16,9 @@ partitions' routed layouts and fed from the bump sites (runs/2026-12-25-signoff-
 clock trees, routing and the project's own checks of the final layouts (scan shift through every chain,
 four-state reset, clock slew at every tree pin, flat timing across the hierarchy, boundary skew,
 utilization, channels, outline and pin sides, SLVT and hold-buffer shares, latency and throughput) run in
-CI and in `make signoff`. Nothing stands in signoff/pending. The B0 hold-and-transition ECO has not been
+CI and in `make signoff`. `make signoff` on a clean clone of commit `3bf56e5` rebuilt every level to GDS,
+gave SIGNOFF PASS at all three levels with their figures within the record, and passed every own check and
+faulty case, in about 25 minutes on 4 threads. Nothing stands in signoff/pending. The B0 hold-and-transition ECO has not been
 run.
 
 RTL freeze: the RTL (rtl/ and models/) is frozen as of commit `a284227` (Set the policer's profile table to
