@@ -17,7 +17,7 @@ export THREADS
 PYTHON_EXE ?= python3
 export PYTHON_EXE
 
-.PHONY: all sram-view views route-top route-all final-views cts grt drt final synth floorplan pdn gpl place early equivalence constraints check-floorplan bump-sources check-bump-sources check-bump-sources-bad pictures synth-all place-all ci-flow ci signoff clean FORCE
+.PHONY: all sram-view views route-top route-all final-views cts grt drt final synth floorplan pdn gpl place early equivalence constraints check-floorplan bump-sources check-bump-sources check-bump-sources-bad pictures b0 synth-all place-all ci-flow ci signoff clean FORCE
 all: place-all
 
 # sources of each level
@@ -214,6 +214,49 @@ route-top: build/fernleaf_pol/final.gds build/fernleaf_pol/final.def
 # the partitions routed to GDS, with their final views at every corner
 route-all: $(foreach part,$(PARTITIONS),build/$(part)/final.gds build/$(part)/final.def)
 final-views: $(foreach part,$(PARTITIONS),$(foreach corner,ss tt ff,build/$(part)/final_$(corner).lib))
+
+# B0: an ECO on each routed A0 level against the B0 constraints, in build/b0 beside the A0 databases,
+# which stay as they are. The top's ECO reads the partitions' B0 views.
+B0 := build/b0
+FLOW_eco := flow/eco.tcl flow/final.tcl flow/report_route.tcl
+B0_BLOCKS_fernleaf_pol := $(foreach part,$(PARTITIONS),$(B0)/fernleaf_pol/blocks/$(part).lef \
+    $(B0)/$(part)/final_ss.lib $(B0)/$(part)/final_ff.lib $(B0)/$(part)/final.gds)
+B0_ENV_fernleaf_pol := BLOCK_BUILD=$(B0) BLOCK_VIEW=final
+
+define b0_rules
+$(B0)/$(1)/.eco.sha: build/$(1)/final.odb build/$(1)/final.spef $(FLOW_COMMON) $(FLOW_eco) flow/settings/$(1).tcl \
+    constraints/$(1).sdc constraints/$(1)_b0.sdc constraints/$(1)_func.sdc $$(B0_BLOCKS_$(1)) FORCE
+	$$(call write_stamp,'$$(TOOL_VERSIONS)')
+
+$(B0)/$(1)/8_drt.odb: $(B0)/$(1)/.eco.sha
+	@mkdir -p $(B0)/$(1)/logs
+	LEVEL=$(1) BUILD=$(B0)/$(1) START=build/$(1) SDC=constraints/$(1)_b0.sdc $$(B0_ENV_$(1)) \
+	    $$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(B0)/$(1)/logs/eco.log
+	@$$(call check_log,$(B0)/$(1)/logs/eco.log)
+
+$(B0)/$(1)/final.odb: $(B0)/$(1)/8_drt.odb
+	LEVEL=$(1) BUILD=$(B0)/$(1) SDC=constraints/$(1)_b0.sdc $$(B0_ENV_$(1)) \
+	    $$(PNR_RUN) flow/final.tcl 2>&1 | tee $(B0)/$(1)/logs/9_final.log
+	@$$(call check_log,$(B0)/$(1)/logs/9_final.log)
+
+$(B0)/$(1)/final.gds $(B0)/$(1)/final.def $(B0)/$(1)/final.lef $(B0)/$(1)/final.spef: $(B0)/$(1)/final.odb
+	@test -f $$@ || { echo "$$@ was not written by the final stage of $(1)'s ECO"; exit 1; }
+
+$(B0)/$(1)/final_%.lib: $(B0)/$(1)/final.odb $(B0)/$(1)/final.spef
+	LEVEL=$(1) BUILD=$(B0)/$(1) SDC=constraints/$(1)_b0.sdc CORNER=$$(shell echo $$* | tr a-z A-Z) $$(B0_ENV_$(1)) \
+	    $$(PNR_RUN) flow/final.tcl 2>&1 | tee $(B0)/$(1)/logs/final_view_$$*.log
+	@$$(call check_log,$(B0)/$(1)/logs/final_view_$$*.log)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call b0_rules,$(level))))
+
+$(B0)/fernleaf_pol/blocks/%.lef: $(B0)/%/final.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# every level's B0 database, GDS and views
+b0: $(foreach level,$(LEVELS),$(B0)/$(level)/final.gds $(B0)/$(level)/final.def) \
+    $(foreach part,$(PARTITIONS),$(foreach corner,ss tt ff,$(B0)/$(part)/final_$(corner).lib))
 
 # one level at a time, LEVEL=fp_policer by default
 synth: $(BUILD)/1_synth.v

@@ -453,3 +453,16 @@ Late change
 The B0 stepping tightens hold uncertainty to 10 ps and the maximum transition to 100 ps on every net. It is an
 ECO on each routed A0 database, which adds hold buffers and repairs slew without touching the RTL, macros, pins
 or clock tree, and stays within 3% of each level's instances.
+
+The A0 databases stay as make rebuilds them. The B0 constraints of each level source the A0 ones and then set
+the hold uncertainty of every clock to 10 ps and the maximum transition of the design to 100 ps. The ECO reads
+the routed A0 database with its extracted wires, takes out the fill, locks every other cell, repairs slew where
+the 100 ps limit is missed and hold with the usual 5 ps margin at SS and FF, and places only the new cells.
+The nets of new or resized cells lose their wires and are routed again, and the final stage then fills the
+rows, streams the GDS and writes the views of each corner. The partitions are taken first, so that the top's
+ECO reads their B0 views. The ECO fails when more than 3% of the level's instances are added or resized, when
+placement is illegal, or when any slack is negative.
+
+Each level has a B0 sign-off configuration with the same limits and the B0 constraints. Its frozen table holds
+ports, pins and their order, the outline, the clock tree, the logic and the placement of every A0 cell to the
+A0 database, and a goal holds the cells added or moved to 3% of the placed cells.
