@@ -127,7 +127,35 @@ figure that the stage reached does not give.
      - 0
      - 1,189 + 56,060
 
-The records: 2026-12-25-trial.rst, 2026-12-25-partitions-routed.rst, 2026-12-25-signoff-first.rst and
-2026-12-25-signoff-pass.rst. The rows named signed off give the sign-off command's own figures, from its own
-extraction.
+   * - B0 ECO
+     - ``fp_policer``
+     - sign-off, SIGNOFF PASS
+     - +50.5
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 4,522 + 2,247
+   * - B0 ECO
+     - ``fp_packer``
+     - sign-off, SIGNOFF PASS
+     - +127.8
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 1,837
+   * - B0 ECO
+     - ``fernleaf_pol``
+     - sign-off, SIGNOFF PASS
+     - +123.4
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 1,198 + 56,060
+
+The records: 2026-12-25-trial.rst, 2026-12-25-partitions-routed.rst, 2026-12-25-signoff-first.rst,
+2026-12-25-signoff-pass.rst and 2026-12-25-b0-eco.rst. The rows named signed off and B0 ECO give the
+sign-off command's own figures, from its own extraction.
 runs/signoff.csv is the figure record that the sign-off command writes with ``--record``.

@@ -14,6 +14,22 @@ fernleaf_pol,setup_slack_ns,0.118691
 fernleaf_pol,synth_cells,3160
 fernleaf_pol,timed_endpoints,7248
 fernleaf_pol,wire_length_um,219981
+fernleaf_pol_b0,bench_latency_cycles,17
+fernleaf_pol_b0,bench_throughput_pct,100
+fernleaf_pol_b0,cell_area_um2,1197.57
+fernleaf_pol_b0,core_area_um2,75830.8
+fernleaf_pol_b0,die_area_um2,77460.7
+fernleaf_pol_b0,eco_instances_pct,1.19851
+fernleaf_pol_b0,excepted_endpoints,340
+fernleaf_pol_b0,exceptions,9
+fernleaf_pol_b0,hold_slack_ns,0.008435
+fernleaf_pol_b0,max_delays_ns,5.909
+fernleaf_pol_b0,period_ns,0.909
+fernleaf_pol_b0,power_mw,112.474
+fernleaf_pol_b0,setup_slack_ns,0.12339
+fernleaf_pol_b0,synth_cells,3160
+fernleaf_pol_b0,timed_endpoints,7248
+fernleaf_pol_b0,wire_length_um,220124
 fp_packer,bench_latency_cycles,17
 fp_packer,bench_throughput_pct,100
 fp_packer,cell_area_um2,1823.14
@@ -28,6 +44,21 @@ fp_packer,setup_slack_ns,0.127807
 fp_packer,synth_cells,8245
 fp_packer,timed_endpoints,14954
 fp_packer,wire_length_um,45398.1
+fp_packer_b0,bench_latency_cycles,17
+fp_packer_b0,bench_throughput_pct,100
+fp_packer_b0,cell_area_um2,1837.14
+fp_packer_b0,core_area_um2,3009.31
+fp_packer_b0,die_area_um2,3306.74
+fp_packer_b0,eco_instances_pct,1.87647
+fp_packer_b0,excepted_endpoints,0
+fp_packer_b0,exceptions,2
+fp_packer_b0,hold_slack_ns,0.004442
+fp_packer_b0,period_ns,0.909
+fp_packer_b0,power_mw,5.34955
+fp_packer_b0,setup_slack_ns,0.127758
+fp_packer_b0,synth_cells,8245
+fp_packer_b0,timed_endpoints,14954
+fp_packer_b0,wire_length_um,45572.7
 fp_policer,bench_latency_cycles,17
 fp_policer,bench_throughput_pct,100
 fp_policer,cell_area_um2,4480.54
@@ -42,3 +73,18 @@ fp_policer,setup_slack_ns,0.050521
 fp_policer,synth_cells,24481
 fp_policer,timed_endpoints,24584
 fp_policer,wire_length_um,177231
+fp_policer_b0,bench_latency_cycles,17
+fp_policer_b0,bench_throughput_pct,100
+fp_policer_b0,cell_area_um2,4521.75
+fp_policer_b0,core_area_um2,12550.6
+fp_policer_b0,die_area_um2,13188.3
+fp_policer_b0,eco_instances_pct,1.851
+fp_policer_b0,excepted_endpoints,0
+fp_policer_b0,exceptions,2
+fp_policer_b0,hold_slack_ns,0.006691
+fp_policer_b0,period_ns,0.909
+fp_policer_b0,power_mw,25.146
+fp_policer_b0,setup_slack_ns,0.050528
+fp_policer_b0,synth_cells,24481
+fp_policer_b0,timed_endpoints,24584
+fp_policer_b0,wire_length_um,177663
