@@ -2,16 +2,21 @@
 .PHONY: scan-shift reset-check scan-shift-all reset-check-all scan-shift-bad reset-check-bad
 
 # The checks write their netlists from the routed databases as they stand, so they never start the flow.
+# LAYOUT_ROOT holds the revision's layouts, build for A0 and build/b0 for B0.
+LAYOUT_ROOT ?= build
 GATESIM_EXPORT = $(PNR_RUN) scripts/export_final_netlist.tcl
 GATESIM_MODELS := --cells $(FLOW_HOME)/platforms/asap7/verilog/stdcell --memory models/fakeregfile_128x64.v
 GATESIM_SCRIPTS := scripts/gate_netlist.py scripts/export_final_netlist.tcl models/fakeregfile_128x64.v
 
 # each level's database first, then those of the partitions that it instantiates
-GATESIM_DATABASES_fp_policer := build/fp_policer/final.odb
-GATESIM_DATABASES_fp_packer := build/fp_packer/final.odb
-GATESIM_DATABASES_fernleaf_pol := build/fernleaf_pol/final.odb build/fp_policer/final.odb build/fp_packer/final.odb
+GATESIM_DATABASES_fp_policer := $(LAYOUT_ROOT)/fp_policer/final.odb
+GATESIM_DATABASES_fp_packer := $(LAYOUT_ROOT)/fp_packer/final.odb
+GATESIM_DATABASES_fernleaf_pol := $(LAYOUT_ROOT)/fernleaf_pol/final.odb $(LAYOUT_ROOT)/fp_policer/final.odb \
+    $(LAYOUT_ROOT)/fp_packer/final.odb
 
 # scan reports, each with the top's number of its first chain
+# The B0 ECO leaves the scan chains as stitched in A0 and writes no scan report, so every revision is held to
+# the A0 reports.
 GATESIM_CHAINS_fp_policer := build/fp_policer/reports/scan_chains.rpt
 GATESIM_CHAINS_fp_packer := build/fp_packer/reports/scan_chains.rpt
 GATESIM_CHAINS_fernleaf_pol := $(foreach first,0 4 8 12,build/fp_policer/reports/scan_chains.rpt@$(first)) \
@@ -40,12 +45,12 @@ gatesim_reset = python3 scripts/reset_check.py $(addprefix --database ,$(GATESIM
 
 define gatesim_rules
 scan-shift-$(1): scripts/scan_shift.py tb/gate/scan_shift_tb.sv $(GATESIM_SCRIPTS)
-	@mkdir -p build/$(1)/logs
-	$$(call gatesim_scan,$(1)) --out build/$(1)/gatesim/scan_shift | tee build/$(1)/logs/scan_shift.log
+	@mkdir -p $(LAYOUT_ROOT)/$(1)/logs
+	$$(call gatesim_scan,$(1)) --out $(LAYOUT_ROOT)/$(1)/gatesim/scan_shift | tee $(LAYOUT_ROOT)/$(1)/logs/scan_shift.log
 
 reset-check-$(1): scripts/reset_check.py tb/gate/reset_check_tb.sv $(GATESIM_SCRIPTS)
-	@mkdir -p build/$(1)/logs
-	$$(call gatesim_reset,$(1)) --out build/$(1)/gatesim/reset_check | tee build/$(1)/logs/reset_check.log
+	@mkdir -p $(LAYOUT_ROOT)/$(1)/logs
+	$$(call gatesim_reset,$(1)) --out $(LAYOUT_ROOT)/$(1)/gatesim/reset_check | tee $(LAYOUT_ROOT)/$(1)/logs/reset_check.log
 
 .PHONY: scan-shift-$(1) reset-check-$(1)
 endef
@@ -58,18 +63,20 @@ reset-check: reset-check-$(LEVEL)
 scan-shift-all: $(foreach level,$(LEVELS),scan-shift-$(level))
 reset-check-all: $(foreach level,$(LEVELS),reset-check-$(level))
 
+GATESIM_LEVEL_BUILD := $(LAYOUT_ROOT)/$(LEVEL)
+
 # Each check must refuse its faulty copy with exit status 1. In the scan copy one flop takes the scan input of the
 # flop before it, which shortens its chain by one, and in the reset copy the rst_n pin's first registers take 1.
 scan-shift-bad: scripts/scan_shift.py tb/gate/scan_shift_tb.sv $(GATESIM_SCRIPTS)
-	@mkdir -p $(BUILD)/logs
-	status=0; $(call gatesim_scan,$(LEVEL)) --out $(BUILD)/gatesim/scan_shift_bad --skip-flop \
-	    > $(BUILD)/logs/scan_shift_bad.log || status=$$?; \
-	cat $(BUILD)/logs/scan_shift_bad.log; \
+	@mkdir -p $(GATESIM_LEVEL_BUILD)/logs
+	status=0; $(call gatesim_scan,$(LEVEL)) --out $(GATESIM_LEVEL_BUILD)/gatesim/scan_shift_bad --skip-flop \
+	    > $(GATESIM_LEVEL_BUILD)/logs/scan_shift_bad.log || status=$$?; \
+	cat $(GATESIM_LEVEL_BUILD)/logs/scan_shift_bad.log; \
 	if [ $$status -ne 1 ]; then echo "the scan shift check gave $$status on a chain one flop short, not 1"; exit 1; fi
 
 reset-check-bad: scripts/reset_check.py tb/gate/reset_check_tb.sv $(GATESIM_SCRIPTS)
-	@mkdir -p $(BUILD)/logs
-	status=0; $(call gatesim_reset,$(LEVEL)) --out $(BUILD)/gatesim/reset_check_bad --tie-reset rst_n \
-	    > $(BUILD)/logs/reset_check_bad.log || status=$$?; \
-	cat $(BUILD)/logs/reset_check_bad.log; \
+	@mkdir -p $(GATESIM_LEVEL_BUILD)/logs
+	status=0; $(call gatesim_reset,$(LEVEL)) --out $(GATESIM_LEVEL_BUILD)/gatesim/reset_check_bad --tie-reset rst_n \
+	    > $(GATESIM_LEVEL_BUILD)/logs/reset_check_bad.log || status=$$?; \
+	cat $(GATESIM_LEVEL_BUILD)/logs/reset_check_bad.log; \
 	if [ $$status -ne 1 ]; then echo "the reset check gave $$status with rst_n tied off, not 1"; exit 1; fi

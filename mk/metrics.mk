@@ -1,27 +1,31 @@
 # checks of the routed layouts and of the workload's figures, each also run on faulty cases
-.PHONY: check-layout check-layout-all check-layout-bad check-workload check-workload-bad
+.PHONY: check-layout check-layout-all check-layout-bad check-workload check-workload-bad b0-checks
 
 # The checks read the layouts and the bench log as they stand, so they never start the flow or a bench.
-WORKLOAD_LOG ?= build/signoff/fernleaf_pol/bench/run.test=workload,seed=1.log
-FAULT_BUILD := build/faults
+# LAYOUT_ROOT is build for A0 and build/b0 for B0, and SIGNOFF_SUFFIX names the revision's sign-off runs.
+LAYOUT_ROOT ?= build
+SIGNOFF_SUFFIX ?=
+export LAYOUT_ROOT
+WORKLOAD_LOG ?= build/signoff/fernleaf_pol$(SIGNOFF_SUFFIX)/bench/run.test=workload,seed=1.log
+FAULT_BUILD := $(LAYOUT_ROOT)/faults
 
 check-layout:
-	@mkdir -p $(BUILD)/logs
-	LEVEL=$(LEVEL) $(PNR_RUN) scripts/check_layout.tcl 2>&1 | tee $(BUILD)/logs/check_layout.log
+	@mkdir -p $(LAYOUT_ROOT)/$(LEVEL)/logs
+	LEVEL=$(LEVEL) $(PNR_RUN) scripts/check_layout.tcl 2>&1 | tee $(LAYOUT_ROOT)/$(LEVEL)/logs/check_layout.log
 
 # every level, then the chip's figures from their reports
 check-layout-all:
 	status=0; \
 	for level in $(LEVELS); do \
-	    mkdir -p build/$$level/logs; \
-	    LEVEL=$$level $(PNR_RUN) scripts/check_layout.tcl 2>&1 | tee build/$$level/logs/check_layout.log || status=1; \
+	    mkdir -p $(LAYOUT_ROOT)/$$level/logs; \
+	    LEVEL=$$level $(PNR_RUN) scripts/check_layout.tcl 2>&1 | tee $(LAYOUT_ROOT)/$$level/logs/check_layout.log || status=1; \
 	done; \
-	OVERALL=1 $(PNR_RUN) scripts/check_layout.tcl 2>&1 | tee build/fernleaf_pol/logs/check_layout_overall.log || status=1; \
+	OVERALL=1 $(PNR_RUN) scripts/check_layout.tcl 2>&1 | tee $(LAYOUT_ROOT)/fernleaf_pol/logs/check_layout_overall.log || status=1; \
 	exit $$status
 
 check-workload:
-	@mkdir -p build/fernleaf_pol/reports
-	python3 scripts/check_workload.py '$(WORKLOAD_LOG)' --report build/fernleaf_pol/reports/workload.rpt
+	@mkdir -p $(LAYOUT_ROOT)/fernleaf_pol/reports
+	python3 scripts/check_workload.py '$(WORKLOAD_LOG)' --report $(LAYOUT_ROOT)/fernleaf_pol/reports/workload.rpt
 
 # a checker on a faulty case must exit with 1 and fail every check named
 # arguments: case, command, checks
@@ -37,7 +41,7 @@ endef
 # a faulty copy of a level's routed layout
 # arguments: case, level, faults
 define layout_fault
-LAYOUT=build/$(2)/final.odb FAULT='$(3)' OUT=$(FAULT_BUILD)/$(1).odb $(PNR_RUN) tests/cases/layout_faults.tcl \
+LAYOUT=$(LAYOUT_ROOT)/$(2)/final.odb FAULT='$(3)' OUT=$(FAULT_BUILD)/$(1).odb $(PNR_RUN) tests/cases/layout_faults.tcl \
     > $(FAULT_BUILD)/$(1)_fault.log 2>&1 || { echo "$(1): no faulty layout, see $(FAULT_BUILD)/$(1)_fault.log"; exit 1; }
 endef
 
@@ -88,3 +92,16 @@ check-workload-bad:
 	@$(call expect_failure,workload_no_latency,python3 scripts/check_workload.py $(FAULT_BUILD)/workload_no_latency.txt,latency)
 	@$(call expect_failure,workload_failed,python3 scripts/check_workload.py $(FAULT_BUILD)/workload_failed.txt,verdict)
 	@$(call expect_failure,workload_missing,python3 scripts/check_workload.py $(FAULT_BUILD)/workload_missing.txt,inputs)
+
+# every check of the final layouts on the B0 layouts, which fails after all have run if any failed
+B0_REVISION := LAYOUT_ROOT=build/b0 SDC_SUFFIX=_b0 SIGNOFF_SUFFIX=_b0
+B0_CHECKS := scan-shift-all reset-check-all check-layout-all clock-slew-all flat-timing boundary-skew check-workload
+
+b0-checks:
+	@failed=""; \
+	for check in $(B0_CHECKS); do \
+	    echo "b0-checks: $$check"; \
+	    $(MAKE) --no-print-directory $(B0_REVISION) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "b0-checks: failed:$$failed"; exit 1; fi; \
+	echo "b0-checks: every check passed"

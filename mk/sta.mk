@@ -1,22 +1,31 @@
-# timing checks of the routed layouts
-STA_BUILD := build/sta
+# timing checks of the routed layouts, which read the layouts as they stand and never start the flow
+# The revision is given by the root of its layouts (build for A0, build/b0 for B0) and by the suffixes of its
+# constraints and sign-off runs (empty for A0, _b0 for B0), which the scripts read from the environment.
+LAYOUT_ROOT ?= build
+SDC_SUFFIX ?=
+SIGNOFF_SUFFIX ?=
+export LAYOUT_ROOT SDC_SUFFIX SIGNOFF_SUFFIX
+STA_BUILD := $(LAYOUT_ROOT)/sta
 STA_LOGS := $(STA_BUILD)/logs
 STA_FAULTS := $(STA_BUILD)/faults
 FLAT_NETLISTS := $(foreach level,$(LEVELS),$(STA_BUILD)/flat/$(level).v)
-FLAT_INPUTS := $(FLAT_NETLISTS) $(foreach level,$(LEVELS),build/$(level)/final.spef)
-SLEW_INPUTS = build/$(1)/final.odb build/$(1)/final.spef \
-    $(if $(filter fernleaf_pol,$(1)),$(foreach part,$(PARTITIONS),$(foreach corner,ss tt ff,build/$(part)/final_$(corner).lib)))
 
 .PHONY: flat-timing boundary-skew clock-slew clock-slew-all flat-timing-bad boundary-skew-bad clock-slew-bad
 
 # each level's routed netlist without fill and taps
-$(STA_BUILD)/flat/%.v: build/%/final.odb scripts/flat_timing.tcl
+# The database is not a prerequisite, so that make never starts the flow to rebuild it. The netlist is written
+# again when the database or the script is newer than it.
+$(STA_BUILD)/flat/%.v: FORCE
 	@mkdir -p $(@D) $(STA_LOGS)
-	LEVEL=$* NETLIST=$@ $(PNR_RUN) scripts/flat_timing.tcl > $(STA_LOGS)/netlist_$*.log 2>&1
+	@test -f $(LAYOUT_ROOT)/$*/final.odb || { echo "$(LAYOUT_ROOT)/$*/final.odb is missing"; exit 1; }
+	@if [ ! -f $@ ] || [ $(LAYOUT_ROOT)/$*/final.odb -nt $@ ] || [ scripts/flat_timing.tcl -nt $@ ]; then \
+	    echo "LEVEL=$* NETLIST=$@ $(PNR_RUN) scripts/flat_timing.tcl > $(STA_LOGS)/netlist_$*.log 2>&1"; \
+	    LEVEL=$* NETLIST=$@ $(PNR_RUN) scripts/flat_timing.tcl > $(STA_LOGS)/netlist_$*.log 2>&1; \
+	fi
 
 # One session per mode and corner. Each prints its table, and the target fails after all have run.
 # A session that stops on an error prints its last error line instead.
-flat-timing: $(FLAT_INPUTS)
+flat-timing: $(FLAT_NETLISTS)
 	@mkdir -p $(STA_LOGS)
 	@status=0; \
 	for mode in func shift; do \
@@ -29,7 +38,7 @@ flat-timing: $(FLAT_INPUTS)
 	done; \
 	exit $$status
 
-boundary-skew: $(FLAT_INPUTS)
+boundary-skew: $(FLAT_NETLISTS)
 	@mkdir -p $(STA_LOGS)
 	@status=0; \
 	for corner in SS FF; do \
@@ -46,7 +55,7 @@ for level in $(1); do \
     for mode in func shift; do \
         for corner in SS TT FF; do \
             log=$(STA_LOGS)/clock_slew_$${level}_$${mode}_$$corner.log; \
-            LEVEL=$$level BUILD=build/$$level CORNER=$$corner MODE=$$mode $(PNR_RUN) scripts/clock_slew.tcl > $$log 2>&1 || status=1; \
+            LEVEL=$$level BUILD=$(LAYOUT_ROOT)/$$level CORNER=$$corner MODE=$$mode $(PNR_RUN) scripts/clock_slew.tcl > $$log 2>&1 || status=1; \
             sed -n -e '/^clock slew of/,$$p' -e '/^Error/p' $$log; \
             echo; \
         done; \
@@ -55,11 +64,11 @@ done; \
 exit $$status
 endef
 
-clock-slew: $(call SLEW_INPUTS,$(LEVEL))
+clock-slew:
 	@mkdir -p $(STA_LOGS)
 	@$(call clock_slew_sessions,$(LEVEL))
 
-clock-slew-all: $(foreach level,$(LEVELS),$(call SLEW_INPUTS,$(level)))
+clock-slew-all:
 	@mkdir -p $(STA_LOGS)
 	@$(call clock_slew_sessions,$(LEVELS))
 
@@ -80,26 +89,26 @@ FLAT_BAD_SESSION = SPEF_fp_policer=$(STA_FAULTS)/fp_policer_rc10.spef REPORTS=$(
     $(PNR_RUN) scripts/flat_timing.tcl
 SKEW_BAD_SESSION = NETLIST_fp_packer=$(STA_FAULTS)/fp_packer_weak_root.v REPORTS=$(STA_FAULTS) CORNER=SS \
     $(PNR_RUN) scripts/boundary_skew.tcl
-SLEW_BAD_SESSION = LEVEL=fp_packer BUILD=build/fp_packer SPEF=$(STA_FAULTS)/fp_packer_rc10.spef REPORTS=$(STA_FAULTS) \
+SLEW_BAD_SESSION = LEVEL=fp_packer BUILD=$(LAYOUT_ROOT)/fp_packer SPEF=$(STA_FAULTS)/fp_packer_rc10.spef REPORTS=$(STA_FAULTS) \
     CORNER=SS MODE=func $(PNR_RUN) scripts/clock_slew.tcl
 
 # the policer's wires ten times as resistive and capacitive, in every copy
-flat-timing-bad: $(FLAT_INPUTS)
+flat-timing-bad: $(FLAT_NETLISTS)
 	@mkdir -p $(STA_FAULTS)
-	sed -e 's/^\*C_UNIT 1 /*C_UNIT 10 /' -e 's/^\*R_UNIT 1 /*R_UNIT 10 /' build/fp_policer/final.spef > $(STA_FAULTS)/fp_policer_rc10.spef
+	sed -e 's/^\*C_UNIT 1 /*C_UNIT 10 /' -e 's/^\*R_UNIT 1 /*R_UNIT 10 /' $(LAYOUT_ROOT)/fp_policer/final.spef > $(STA_FAULTS)/fp_policer_rc10.spef
 	grep -q '^\*C_UNIT 10 ' $(STA_FAULTS)/fp_policer_rc10.spef
 	@$(call refused,flat-timing-bad,$(FLAT_BAD_SESSION),^flat timing fails)
 
 # the packer's root clock buffer weakened to BUFx2, which holds back its registers against the top's
-boundary-skew-bad: $(FLAT_INPUTS)
+boundary-skew-bad: $(FLAT_NETLISTS)
 	@mkdir -p $(STA_FAULTS)
 	sed -E 's/^ BUF[^ ]+ (clkbuf_0_clk )/ BUFx2_ASAP7_75t_R \1/' $(STA_BUILD)/flat/fp_packer.v > $(STA_FAULTS)/fp_packer_weak_root.v
 	grep -q '^ BUFx2_ASAP7_75t_R clkbuf_0_clk ' $(STA_FAULTS)/fp_packer_weak_root.v
 	@$(call refused,boundary-skew-bad,$(SKEW_BAD_SESSION),^boundary skew fails)
 
 # the packer's wires ten times as resistive and capacitive
-clock-slew-bad: $(call SLEW_INPUTS,fp_packer)
+clock-slew-bad:
 	@mkdir -p $(STA_FAULTS)
-	sed -e 's/^\*C_UNIT 1 /*C_UNIT 10 /' -e 's/^\*R_UNIT 1 /*R_UNIT 10 /' build/fp_packer/final.spef > $(STA_FAULTS)/fp_packer_rc10.spef
+	sed -e 's/^\*C_UNIT 1 /*C_UNIT 10 /' -e 's/^\*R_UNIT 1 /*R_UNIT 10 /' $(LAYOUT_ROOT)/fp_packer/final.spef > $(STA_FAULTS)/fp_packer_rc10.spef
 	grep -q '^\*C_UNIT 10 ' $(STA_FAULTS)/fp_packer_rc10.spef
 	@$(call refused,clock-slew-bad,$(SLEW_BAD_SESSION),^clock slew of fp_packer fails)

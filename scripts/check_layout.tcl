@@ -1,6 +1,7 @@
 # usage: LEVEL=level [LAYOUT=odb] [REPORT=file], run by the layout tool from the project root
 # OVERALL=1 instead combines the reports of the three levels into the chip's figures, and
 # LEVEL_REPORTS="level=file ..." takes other reports for some levels.
+# LAYOUT_ROOT=build/b0 takes the B0 layouts and keeps their reports beside them.
 
 set levels {fp_policer fp_packer fernleaf_pol}
 set overall [expr {[info exists ::env(OVERALL)] && $::env(OVERALL)}]
@@ -9,7 +10,8 @@ if {!$overall && ![info exists ::env(LEVEL)]} {
     exit 2
 }
 set level [expr {$overall ? "fernleaf_pol" : $::env(LEVEL)}]
-set default_report [expr {$overall ? "build/$level/reports/layout_checks_overall.rpt" : "build/$level/reports/layout_checks.rpt"}]
+set layout_root [expr {[info exists ::env(LAYOUT_ROOT)] ? $::env(LAYOUT_ROOT) : "build"}]
+set default_report [expr {$overall ? "$layout_root/$level/reports/layout_checks_overall.rpt" : "$layout_root/$level/reports/layout_checks.rpt"}]
 set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : $default_report}]
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
@@ -66,7 +68,7 @@ if {$overall} {
     line "level            chip, from the reports of [join $levels {, }]"
     set level_reports {}
     foreach name $levels {
-        dict set level_reports $name build/$name/reports/layout_checks.rpt
+        dict set level_reports $name $layout_root/$name/reports/layout_checks.rpt
     }
     if {[info exists ::env(LEVEL_REPORTS)]} {
         foreach entry $::env(LEVEL_REPORTS) {
@@ -148,7 +150,7 @@ source flow/settings/$level.tcl
 if {![info exists block_sizes]} {
     set block_sizes {}
 }
-set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "build/$level/final.odb"}]
+set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "$layout_root/$level/final.odb"}]
 line "level            $level"
 if {![file readable $layout]} {
     check inputs 0 "$layout cannot be read"

@@ -4,7 +4,10 @@ set build $::env(BUILD)
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build/final.spef"}]
-set reports [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "build/sta/reports"}]
+# the revision's layouts and constraints, A0 by default
+set layout_root [expr {[info exists ::env(LAYOUT_ROOT)] ? $::env(LAYOUT_ROOT) : "build"}]
+set sdc_suffix [expr {[info exists ::env(SDC_SUFFIX)] ? $::env(SDC_SUFFIX) : ""}]
+set reports [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "$layout_root/sta/reports"}]
 set slew_limit 100.0
 file mkdir $reports
 
@@ -13,14 +16,14 @@ define_corners $corner
 read_timing_libraries $corner
 if {$level eq "fernleaf_pol"} {
     foreach partition {fp_policer fp_packer} {
-        read_liberty build/$partition/final_[string tolower $corner].lib
+        read_liberty $layout_root/$partition/final_[string tolower $corner].lib
     }
 }
 read_db $build/final.odb
 source $rc_script
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc constraints/${level}_$mode.sdc
+read_sdc constraints/${level}${sdc_suffix}_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # every pin of each clock's nets, from its source through the cells whose outputs carry it

@@ -2,9 +2,14 @@ source flow/platform.tcl
 set top fernleaf_pol
 set levels {fp_policer fp_packer fernleaf_pol}
 
+# the revision's layouts, constraints and sign-off runs, A0 by default
+set layout_root [expr {[info exists ::env(LAYOUT_ROOT)] ? $::env(LAYOUT_ROOT) : "build"}]
+set sdc_suffix [expr {[info exists ::env(SDC_SUFFIX)] ? $::env(SDC_SUFFIX) : ""}]
+set signoff_suffix [expr {[info exists ::env(SIGNOFF_SUFFIX)] ? $::env(SIGNOFF_SUFFIX) : ""}]
+
 # With NETLIST given, the session writes the final netlist of LEVEL without fill and taps, and ends.
 if {[info exists ::env(NETLIST)]} {
-    read_db build/$::env(LEVEL)/final.odb
+    read_db $layout_root/$::env(LEVEL)/final.odb
     write_verilog -remove_cells [list FILLER* DECAP* $tap_master] $::env(NETLIST)
     exit
 }
@@ -19,7 +24,7 @@ proc level_input {kind level default} {
 
 set corner $::env(CORNER)
 set mode $::env(MODE)
-set reports [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "build/sta/reports"}]
+set reports [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "$layout_root/sta/reports"}]
 file mkdir $reports
 
 # every level linked flat, at one corner
@@ -31,13 +36,13 @@ foreach lef $cell_lefs {
 read_lef $sram_lef
 read_timing_libraries $corner
 foreach level $levels {
-    read_verilog [level_input NETLIST $level build/sta/flat/$level.v]
+    read_verilog [level_input NETLIST $level $layout_root/sta/flat/$level.v]
 }
 link_design -hier $top
 source $rc_script
 
 # parasitics of the top and of each partition copy
-read_spef [level_input SPEF $top build/$top/final.spef]
+read_spef [level_input SPEF $top $layout_root/$top/final.spef]
 set copies {}
 # The linker names each further copy of a module after its instance, such as fp_policer_u_pol1.
 foreach cell [get_cells -filter is_hierarchical *] {
@@ -47,7 +52,7 @@ foreach cell [get_cells -filter is_hierarchical *] {
         continue
     }
     dict set copies $copy $master
-    read_spef -path $copy [level_input SPEF $master build/$master/final.spef]
+    read_spef -path $copy [level_input SPEF $master $layout_root/$master/final.spef]
 }
 if {![dict size $copies]} {
     error "$top holds no partition copy"
@@ -74,7 +79,7 @@ if {[llength $unannotated]} {
 }
 
 set ::clock_tree_built 1
-read_sdc constraints/${top}_$mode.sdc
+read_sdc constraints/${top}${sdc_suffix}_$mode.sdc
 set_propagated_clock [all_clocks]
 # The partitions' constraints derate the memory twice as much as the cells, and the top's never name it.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
@@ -98,7 +103,7 @@ set lines {}
 lappend lines "flat timing in the $mode mode at $corner, in ps"
 lappend lines [format "%-18s %-12s %12s %12s %12s %12s" level sign-off "setup worst" "hold worst" "setup total" "hold total"]
 foreach level $levels {
-    set file build/signoff/$level/report.json
+    set file build/signoff/$level$signoff_suffix/report.json
     set setup -
     set hold -
     if {![file exists $file]} {
@@ -172,9 +177,9 @@ set report_file $reports/flat_timing_${mode}_$corner.rpt
 set report [open $report_file w]
 puts $report [join $lines \n]
 puts $report "\ninputs"
-puts $report "$top [level_input NETLIST $top build/sta/flat/$top.v] [level_input SPEF $top build/$top/final.spef]"
+puts $report "$top [level_input NETLIST $top $layout_root/sta/flat/$top.v] [level_input SPEF $top $layout_root/$top/final.spef]"
 dict for {copy master} $copies {
-    puts $report "$copy [level_input NETLIST $master build/sta/flat/$master.v] [level_input SPEF $master build/$master/final.spef]"
+    puts $report "$copy [level_input NETLIST $master $layout_root/sta/flat/$master.v] [level_input SPEF $master $layout_root/$master/final.spef]"
 }
 puts $report ""
 close $report
