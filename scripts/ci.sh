@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # the project's test command: sign-off groups that need no layout (coverage among them), the policer's flow
-# through global placement, equivalence, early sign-off, the floorplan checker, and every level routed with
-# the own checks of the final layouts
+# through global placement, equivalence, early sign-off, the floorplan checker, every level routed with the
+# own checks of the final layouts, and the B0 ECO with its frozen cells and the same checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -70,6 +70,14 @@ for check in scan-shift reset-check check-layout clock-slew flat-timing boundary
 done
 step check-bump-sources-bad make check-bump-sources-bad
 step check-workload-bad make check-workload-bad WORKLOAD_LOG="build/signoff/fernleaf_pol.function/bench/run.test=workload,seed=1.log"
+
+# B0: the ECO on every routed level, its frozen cells and 3% goal, and the own checks on its layouts
+step b0 make b0
+for level in $levels; do
+    step "frozen-${level}_b0" signoff run "signoff/${level}_b0.toml" -j "$jobs" --only lock,placement,frozen,goals \
+        --out "build/signoff/${level}_b0.frozen"
+done
+step b0-checks make b0-checks WORKLOAD_LOG="build/signoff/fernleaf_pol.function/bench/run.test=workload,seed=1.log"
 
 echo
 [ "$listed" -gt 0 ] && echo "$listed listed misses (signoff/pending)"

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # every level rebuilt to GDS, the whole sign-off run at each level, then the project's own checks of the
-# final layouts; the summary lists every step, and any failure fails the whole
+# final layouts, for A0 and then for the B0 ECO; the summary lists every step, and any failure fails the whole
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -49,8 +49,15 @@ for check in scan-shift reset-check check-layout clock-slew flat-timing boundary
     step "$check-bad" make "$check-bad"
 done
 
-echo
+# B0: the ECO on each routed level, its whole sign-off run at each level, and the own checks again
+step b0-layouts make b0
 for level in fp_policer fp_packer fernleaf_pol; do
+    step "signoff-${level}_b0" signoff_level "${level}_b0"
+done
+step b0-checks make b0-checks
+
+echo
+for level in fp_policer fp_packer fernleaf_pol fp_policer_b0 fp_packer_b0 fernleaf_pol_b0; do
     [ -f "build/signoff/$level/report.json" ] && \
         echo "$level: $(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["verdict"])' "build/signoff/$level/report.json")"
 done
