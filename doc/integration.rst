@@ -51,6 +51,16 @@ Power
 -----
 
 The block's grid ends in M9 straps. Its static drop of 2.5% at the top level rests on bumps on a 50 um grid per
-rail, the two rails offset by 25 um, with each feed under a 16 um pad on M9. The chip's bump plan must give at
+rail, centred on the block, VSS 25 um east of VDD along the rows, with each feed under a 16 um pad on M9. The chip's bump plan must give at
 least this, or the drop figure does not hold. Each partition adds at most 0.5%, within the 3% per rail of the
 statement of work. Each of the 32 SRAMs is counted at 2.0 mW.
+
+Views and revisions
+-------------------
+
+``make handoff`` writes the views of both revisions into build/handoff, one folder for each revision and level:
+GDS, DEF, abstract LEF, parasitics, a netlist without fill, tap and decap cells, Liberty at SS, TT and FF, and
+the mode constraints. A0 is the routed database of each level. B0 is the ECO of the late change on it, with
+hold buffers added and every A0 cell, pin and clock tree unchanged, so the two share their abstracts and pin
+positions. The constraints source the level's base file and the budget helpers of the sign-off installation
+(/opt/signoff/sdc.tcl), which a chip flow must provide or replace by fixed delays from the table above.

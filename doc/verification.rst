@@ -200,6 +200,10 @@ a check which cannot run is never read as a pass.
      - the top's feed points in its sign-off configuration, written again from the final layout
      - a point moved in the configuration
 
+``make b0-checks`` runs every one of these checks again on the B0 layouts, with the B0 constraints and against
+the B0 sign-off runs. The B0 scan chains are held to the lengths of the A0 scan reports, since the ECO must
+keep every chain, and the faulty cases run on A0 only. No limit differs between the revisions.
+
 Weaknesses of these checks:
 
 - With the valids held low, the valid pipelines and handshakes flush to 0 without reset, so the reset check
@@ -208,6 +212,10 @@ Weaknesses of these checks:
 - Flat timing uses the flow's extraction, one set for every corner, not sign-off's. In the flat session the
   top's port budgets are taken from the mean clock arrival of every register, partition registers included.
 - The faulty cases are large faults. They show that each check fails, not how close to its limit it can see.
-- The layout checks count hold buffers by the name that hold repair gives, so buffers named otherwise by an
-  ECO would be missed.
+- The layout checks count hold buffers by the name that hold repair gives. The B0 ECO's buffers carry that
+  name and are counted, and the top's five slew-repair buffers are not hold buffers. A later ECO that named
+  its buffers otherwise would be missed.
+- Flat timing shows each level's own sign-off figures beside its own, and does not fail when a level's report
+  is absent or older than its layout.
+- The freshness of the flat netlists rests on file dates.
 - The workload check does not compare the log's date with the RTL's.

@@ -10,16 +10,18 @@ with four hardened policer partitions, each with eight 128x64 1R1W SRAMs, and on
 
 ## Status
 
-Every level is routed to GDS and signed off: a whole sign-off run in both modes, `func` and `shift`, at SS
-and FF gave SIGNOFF PASS for `fp_policer`, `fp_packer` and then `fernleaf_pol`, the top against the
-partitions' routed layouts and fed from the bump sites (runs/2026-12-25-signoff-pass.rst). Scan chains,
-clock trees, routing and the project's own checks of the final layouts (scan shift through every chain,
-four-state reset, clock slew at every tree pin, flat timing across the hierarchy, boundary skew,
-utilization, channels, outline and pin sides, SLVT and hold-buffer shares, latency and throughput) run in
-CI and in `make signoff`. `make signoff` on a clean clone of commit `3bf56e5` rebuilt every level to GDS,
-gave SIGNOFF PASS at all three levels with their figures within the record, and passed every own check and
-faulty case, in about 25 minutes on 4 threads. Nothing stands in signoff/pending. The B0 hold-and-transition ECO has not been
-run.
+Every level is routed to GDS and signed off, in both revisions. For A0, a whole sign-off run in both modes,
+`func` and `shift`, at SS and FF gave SIGNOFF PASS for `fp_policer`, `fp_packer` and then `fernleaf_pol`, the
+top against the partitions' routed layouts and fed from the bump sites (runs/2026-12-25-signoff-pass.rst).
+For B0, the late change's ECO on each routed A0 level (hold uncertainty 10 ps, maximum transition 100 ps)
+added 565, 192 and 119 cells, 1.85%, 1.88% and 1.20% of the placed cells, moved none, and each level's whole
+B0 run gave SIGNOFF PASS with every A0 cell, pin and clock tree frozen (runs/2026-12-25-b0-eco.rst). The
+project's own checks of the final layouts (scan shift through every chain, four-state reset, clock slew at
+every tree pin, flat timing across the hierarchy, boundary skew, utilization, channels, outline and pin sides,
+SLVT and hold-buffer shares, latency and throughput) pass on both revisions and run in CI and in `make
+signoff`. `make signoff` on a clean clone of commit `3bf56e5`, before B0 was added, rebuilt every level to
+GDS, gave SIGNOFF PASS at all three levels with their figures within the record, and passed every own check
+and faulty case in about 25 minutes on 4 threads. Nothing stands in signoff/pending.
 
 RTL freeze: the RTL (rtl/ and models/) is frozen as of commit `a284227` (Set the policer's profile table to
 8 entries), the last commit that changed it. From here an RTL change needs a reason from a report, a review
@@ -27,8 +29,9 @@ or a failing test. The die outline that the measured utilizations give is 634.71
 of 77,460.7 um2 (5.20:1), with policer partitions of 132.732 x 99.360 um (54.4% utilization, target 53%)
 and a packer of 48.600 x 68.040 um (61.2%, target 58%).
 
-The figures below come from the sign-off runs of commit `dcfde32` (Record: fernleaf_pol SIGNOFF PASS) and
-from the own checks on the same layouts, unless the table names an earlier run.
+The A0 figures below come from the sign-off runs of commit `dcfde32` (Record: fernleaf_pol SIGNOFF PASS) and
+the B0 figures from those of commit `0b32312` (Record: B0 SIGNOFF PASS at every level), each with the own
+checks on the same layouts, unless the table names an earlier run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -52,7 +55,8 @@ from the own checks on the same layouts, unless the table names an earlier run.
 | hold buffers | under 10% of cell area | policer 1.3%, packer 2.2%, top 5.4%, chip 1.6% | `make check-layout-all` |
 | cells at first synthesis | estimates 24,000 / 18,000 / 8,000 | 24,489 / 8,245 / 3,165 | runs/2026-12-25-trial.rst |
 | placed cells | about 122,000 | 139,686 routed without fill (4 x 29,959 + 10,040 + 9,810) | `make check-layout-all` |
-| B0 ECO | under 10% hold buffers, 3% of instances | not run yet | |
+| B0: hold uncertainty 10 ps, transition 100 ps | SIGNOFF PASS, at most 3% of instances | PASS at all three levels; 1.85%, 1.88%, 1.20%; hold at FF +6.7, +4.4, +8.4 ps | runs/2026-12-25-b0-eco.rst |
+| B0 hold buffers | under 10% of cell area | policer 2.2%, packer 3.0%, top 6.1%, chip 2.5% | `make b0-checks` |
 
 ## Sign-off
 
@@ -68,8 +72,8 @@ the own checks of the final layouts, each also on a faulty case that it must ref
 The test command is `make ci`, which `.ci/run` calls. It runs `signoff run --only lock,design,bench,coverage`
 at every level, the mutant check at the top, the policer's flow through placement with its checks,
 equivalence of that netlist with the RTL, the floorplan checker, every level routed to GDS (the top against
-the routed partitions), early sign-off on every placed level, and the own checks of the final layouts, each
-also on its faulty case.
+the routed partitions), early sign-off on every placed level, the own checks of the final layouts, each also
+on its faulty case, and the B0 ECO with the sign-off frozen and goal checks and the own checks on its layouts.
 
 | Command | Result |
 |---|---|
@@ -83,8 +87,11 @@ also on its faulty case.
 | `make clock-slew-all flat-timing boundary-skew` | clock slew at every tree pin, flat timing across the levels, skew across every boundary |
 | `make check-layout-all check-workload` | utilization, channels, outline, pin sides, SLVT and hold-buffer shares; latency and throughput |
 | `make bump-sources` | the top's feed points under the bumps, written into its sign-off configuration |
+| `make b0` | the B0 ECO on every routed level, with its final databases, GDS and views in build/b0 |
+| `make b0-checks` | every own check of the final layouts, on the B0 layouts |
+| `make handoff` | GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF and constraints of A0 and B0 in build/handoff |
 | `make pictures` | the layout picture of each level in doc/images |
-| `make signoff` | every level rebuilt to GDS, the whole sign-off run at each, then every own check |
+| `make signoff` | every level rebuilt to GDS, the whole sign-off run at each, every own check, then the same for B0 |
 | `make ci` | the test command above |
 
 build/ should be a link to a folder under /var/cache. The tools that run each step, their versions and
