@@ -258,7 +258,7 @@ $(B0)/fernleaf_pol/blocks/%.lef: $(B0)/%/final.lef
 b0: $(foreach level,$(LEVELS),$(B0)/$(level)/final.gds $(B0)/$(level)/final.def) \
     $(foreach part,$(PARTITIONS),$(foreach corner,ss tt ff,$(B0)/$(part)/final_$(corner).lib))
 
-# hand-off views of each revision and level: GDS, DEF, abstract LEF, Liberty at SS, TT and FF, netlist,
+# hand-off views of each revision and level: database, GDS, DEF, abstract LEF, Liberty at SS, TT and FF, netlist,
 # parasitics and the mode constraints, which source the level's base file and /opt/signoff/sdc.tcl
 HANDOFF := build/handoff
 handoff: route-all final-views route-top build/fernleaf_pol/final.def b0 \
@@ -270,7 +270,7 @@ handoff: route-all final-views route-top build/fernleaf_pol/final.def b0 \
 	    for level in $(LEVELS); do \
 	        out=$(HANDOFF)/$$revision/$$level; \
 	        mkdir -p $$out; \
-	        for view in gds def lef spef; do cp $$root/$$level/final.$$view $$out/$$level.$$view; done; \
+	        for view in odb gds def lef spef; do cp $$root/$$level/final.$$view $$out/$$level.$$view; done; \
 	        DATABASE=$$root/$$level/final.odb NETLIST=$$out/$$level.v $(PNR_RUN) scripts/export_final_netlist.tcl \
 	            > $$out/netlist.log 2>&1 || { cat $$out/netlist.log; exit 1; }; \
 	        for corner in SS TT FF; do \

@@ -59,8 +59,8 @@ Views and revisions
 -------------------
 
 ``make handoff`` writes the views of both revisions into build/handoff, one folder for each revision and level:
-GDS, DEF, abstract LEF, parasitics, a netlist without fill, tap and decap cells, Liberty at SS, TT and FF, and
-the mode constraints. A0 is the routed database of each level. B0 is the ECO of the late change on it, with
+the routed database, GDS, DEF, abstract LEF, parasitics, a netlist without fill, tap and decap cells, Liberty at
+SS, TT and FF, and the mode constraints. A0 is the routed database of each level. B0 is the ECO of the late change on it, with
 hold buffers added and every A0 cell, pin and clock tree unchanged, so the two share their abstracts and pin
 positions. The constraints source the level's base file and the budget helpers of the sign-off installation
 (/opt/signoff/sdc.tcl), which a chip flow must provide or replace by fixed delays from the table above.

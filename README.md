@@ -89,7 +89,7 @@ on its faulty case, and the B0 ECO with the sign-off frozen and goal checks and 
 | `make bump-sources` | the top's feed points under the bumps, written into its sign-off configuration |
 | `make b0` | the B0 ECO on every routed level, with its final databases, GDS and views in build/b0 |
 | `make b0-checks` | every own check of the final layouts, on the B0 layouts |
-| `make handoff` | GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF and constraints of A0 and B0 in build/handoff |
+| `make handoff` | database, GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF and constraints of A0 and B0 in build/handoff |
 | `make pictures` | the layout picture of each level in doc/images |
 | `make signoff` | every level rebuilt to GDS, the whole sign-off run at each, every own check, then the same for B0 |
 | `make ci` | the test command above |
