@@ -73,8 +73,11 @@ step check-workload-bad make check-workload-bad WORKLOAD_LOG="build/signoff/fern
 
 # B0: the ECO on every routed level, its frozen cells and 3% goal, and the own checks on its layouts
 step b0 make b0
+# The top's limits also bound the workload's figures, so its goals need the bench.
 for level in $levels; do
-    step "frozen-${level}_b0" signoff run "signoff/${level}_b0.toml" -j "$jobs" --only lock,placement,frozen,goals \
+    groups=lock,placement,frozen,goals
+    [ "$level" = fernleaf_pol ] && groups="$groups,bench"
+    step "frozen-${level}_b0" signoff run "signoff/${level}_b0.toml" -j "$jobs" --only "$groups" \
         --out "build/signoff/${level}_b0.frozen"
 done
 step b0-checks make b0-checks WORKLOAD_LOG="build/signoff/fernleaf_pol.function/bench/run.test=workload,seed=1.log"
