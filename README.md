@@ -19,9 +19,10 @@ B0 run gave SIGNOFF PASS with every A0 cell, pin and clock tree frozen (runs/202
 project's own checks of the final layouts (scan shift through every chain, four-state reset, clock slew at
 every tree pin, flat timing across the hierarchy, boundary skew, utilization, channels, outline and pin sides,
 SLVT and hold-buffer shares, latency and throughput) pass on both revisions and run in CI and in `make
-signoff`. `make signoff` on a clean clone of commit `3bf56e5`, before B0 was added, rebuilt every level to
-GDS, gave SIGNOFF PASS at all three levels with their figures within the record, and passed every own check
-and faulty case in about 25 minutes on 4 threads. Nothing stands in signoff/pending.
+signoff`. `make signoff` on a clean clone of commit `afba2ac` rebuilt every level to GDS and its B0 ECO,
+gave SIGNOFF PASS at all six runs (three levels in each revision) with their figures within the record, and
+passed every own check and faulty case of both revisions, in about 45 minutes on 4 threads. Nothing stands in
+signoff/pending.
 
 RTL freeze: the RTL (rtl/ and models/) is frozen as of commit `a284227` (Set the policer's profile table to
 8 entries), the last commit that changed it. From here an RTL change needs a reason from a report, a review
