@@ -173,7 +173,7 @@ if {[llength $memories]} {
 # design and timing repair at both corners, then legal rows
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $tree_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin $build/reports/hold_cells_cts.txt
 detailed_placement
 global_connect
 file delete $build/reports/check_placement_cts.rpt

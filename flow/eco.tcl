@@ -87,6 +87,7 @@ foreach inst $locked {
 
 # nets on new or resized cells lose their wires and are routed again
 set added 0
+set added_cells {}
 set resized 0
 set touched {}
 foreach inst [$block getInsts] {
@@ -94,6 +95,7 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![dict exists $start_masters $name]} {
         incr added
+        lappend added_cells $name
     } elseif {[dict get $start_masters $name] ne $master} {
         incr resized
     } else {
@@ -106,6 +108,14 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# cells that the ECO added
+set handle [open $build/reports/eco_cells.txt w]
+foreach name $added_cells {
+    puts $handle $name
+}
+close $handle
+
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

@@ -40,7 +40,7 @@ estimate_parasitics -global_routing
 # which a whole route clears in about a second.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin $build/reports/hold_cells_grt.txt
 detailed_placement
 global_connect
 

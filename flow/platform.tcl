@@ -54,3 +54,20 @@ proc read_timing_libraries {corner} {
     }
     read_liberty $::sram_lib
 }
+
+# Hold repair with a list of the cells that it inserted, which the layout checks count whatever their names.
+proc repair_hold {margin list_file} {
+    set block [ord::get_db_block]
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+    repair_timing -hold -hold_margin $margin
+    set handle [open $list_file w]
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            puts $handle [$inst getName]
+        }
+    }
+    close $handle
+}
