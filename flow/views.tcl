@@ -1,8 +1,8 @@
 source flow/platform.tcl
 set level $::env(LEVEL)
 set build $::env(BUILD)
-set corner $::env(CORNER)
 source flow/settings/$level.tcl
+set corner $::env(CORNER)
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # one corner in each session, since with several loaded the fast view takes the slow clock-to-output

@@ -113,12 +113,12 @@ set picture_width 2700
 # later stages time the partitions at each corner by their own view of that corner.
 set block_view [expr {[info exists ::env(BLOCK_VIEW)] ? $::env(BLOCK_VIEW) : "place"}]
 set block_corner_libs {}
-foreach corner {SS FF} {
-    set suffix [string tolower $corner]
+foreach view_corner {SS FF} {
+    set suffix [string tolower $view_corner]
     if {$block_view eq "final"} {
-        dict set block_corner_libs $corner [list $block_build/fp_policer/final_$suffix.lib $block_build/fp_packer/final_$suffix.lib]
+        dict set block_corner_libs $view_corner [list $block_build/fp_policer/final_$suffix.lib $block_build/fp_packer/final_$suffix.lib]
     } else {
-        dict set block_corner_libs $corner [list $block_build/fp_policer/fp_policer_place_$suffix.lib $block_build/fp_packer/fp_packer_place_$suffix.lib]
+        dict set block_corner_libs $view_corner [list $block_build/fp_policer/fp_policer_place_$suffix.lib $block_build/fp_packer/fp_packer_place_$suffix.lib]
     }
 }
 # The LEF reader names a library after its file, so two files called final.lef clash. The routed
