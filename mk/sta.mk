@@ -92,12 +92,28 @@ SKEW_BAD_SESSION = NETLIST_fp_packer=$(STA_FAULTS)/fp_packer_weak_root.v REPORTS
 SLEW_BAD_SESSION = LEVEL=fp_packer BUILD=$(LAYOUT_ROOT)/fp_packer SPEF=$(STA_FAULTS)/fp_packer_rc10.spef REPORTS=$(STA_FAULTS) \
     CORNER=SS MODE=func $(PNR_RUN) scripts/clock_slew.tcl
 
-# the policer's wires ten times as resistive and capacitive, in every copy
+# The policer's wires are ten times as resistive and capacitive, in every copy. Then each level's sign-off
+# report in turn is taken away, made stale by a changed hash of its final DEF, or stripped of the setup
+# figure of the session's mode and corner.
+SIGNOFF_RUNS := build/signoff
+ZERO_HASH := 0000000000000000000000000000000000000000000000000000000000000000
+flat_report_session = SIGNOFF_$(1)=$(2) REPORTS=$(STA_FAULTS) CORNER=SS MODE=func $(PNR_RUN) scripts/flat_timing.tcl
+
 flat-timing-bad: $(FLAT_NETLISTS)
 	@mkdir -p $(STA_FAULTS)
 	sed -e 's/^\*C_UNIT 1 /*C_UNIT 10 /' -e 's/^\*R_UNIT 1 /*R_UNIT 10 /' $(LAYOUT_ROOT)/fp_policer/final.spef > $(STA_FAULTS)/fp_policer_rc10.spef
 	grep -q '^\*C_UNIT 10 ' $(STA_FAULTS)/fp_policer_rc10.spef
 	@$(call refused,flat-timing-bad,$(FLAT_BAD_SESSION),^flat timing fails)
+	rm -f $(STA_FAULTS)/fp_packer_absent.json
+	sed -E 's#("build/([^"]+/)?fp_policer/final\.def": *")[0-9a-f]{64}"#\1$(ZERO_HASH)"#' \
+	    $(SIGNOFF_RUNS)/fp_policer$(SIGNOFF_SUFFIX)/report.json > $(STA_FAULTS)/fp_policer_stale.json
+	grep -q '/final.def": *"$(ZERO_HASH)"' $(STA_FAULTS)/fp_policer_stale.json
+	sed 's/"setup_slack_func_SS_ns"/"setup_slack_func_SS_removed"/' \
+	    $(SIGNOFF_RUNS)/fernleaf_pol$(SIGNOFF_SUFFIX)/report.json > $(STA_FAULTS)/fernleaf_pol_unknown.json
+	! grep -q '"setup_slack_func_SS_ns"' $(STA_FAULTS)/fernleaf_pol_unknown.json
+	@$(call refused,flat-timing-absent,$(call flat_report_session,fp_packer,$(STA_FAULTS)/fp_packer_absent.json),^flat timing fails.*sign-off report of fp_packer absent)
+	@$(call refused,flat-timing-stale,$(call flat_report_session,fp_policer,$(STA_FAULTS)/fp_policer_stale.json),^flat timing fails.*sign-off report of fp_policer stale)
+	@$(call refused,flat-timing-unknown,$(call flat_report_session,fernleaf_pol,$(STA_FAULTS)/fernleaf_pol_unknown.json),^flat timing fails.*sign-off report of fernleaf_pol unknown)
 
 # the packer's root clock buffer weakened to BUFx2, which holds back its registers against the top's
 boundary-skew-bad: $(FLAT_NETLISTS)

@@ -98,33 +98,56 @@ set flat [dict create \
     hold_total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
 
 # each level alone, from its own sign-off report
-# A report is stale when a layout or view that it judged has changed since.
+# A report that is absent, stale or without the figures of this mode and corner fails the session, since the
+# flat figures can then not be set beside the level's own. It is stale when a layout, view or constraint file
+# that it judged has changed since.
+set faults {}
 set lines {}
 lappend lines "flat timing in the $mode mode at $corner, in ps"
 lappend lines [format "%-18s %-12s %12s %12s %12s %12s" level sign-off "setup worst" "hold worst" "setup total" "hold total"]
 foreach level $levels {
-    set file build/signoff/$level$signoff_suffix/report.json
+    set file [level_input SIGNOFF $level build/signoff/$level$signoff_suffix/report.json]
     set setup -
     set hold -
-    if {![file exists $file]} {
+    set missing {}
+    if {![file readable $file]} {
         set state absent
+        set reason "$file cannot be read"
     } else {
         set handle [open $file]
         set text [read $handle]
         close $handle
         set state unknown
         regexp {"verdict":\s*"(\w+)"} $text -> state
-        foreach {match input judged} [regexp -all -inline {"(build/[^"]+)":\s*"(\w+)"} $text] {
+        if {$state eq "unknown"} {
+            lappend missing verdict
+        }
+        set judged_inputs [regexp -all -inline {"((?:build|constraints)/[^"]+)":\s*"([0-9a-f]{64})"} $text]
+        if {![llength $judged_inputs]} {
+            lappend missing inputs
+        }
+        foreach {match input judged} $judged_inputs {
             if {![file exists $input] || [lindex [exec sha256sum $input] 0] ne $judged} {
-                set state "stale $state"
+                set reason "$input has changed since $file"
+                set state stale
                 break
             }
         }
         foreach check {setup hold} {
-            if {[regexp "\"${check}_slack_${mode}_${corner}_ns\":\\s*(\[-+0-9.eE\]+)" $text -> value]} {
+            set key ${check}_slack_${mode}_${corner}_ns
+            if {[regexp "\"$key\":\\s*(\[-+0-9.eE\]+)" $text -> value] && [string is double -strict $value]} {
                 set $check [format %.1f [expr {$value * 1000}]]
+            } else {
+                lappend missing $key
             }
         }
+        if {$state ne "stale" && [llength $missing]} {
+            set state unknown
+            set reason "$file gives no [join $missing {, }]"
+        }
+    }
+    if {$state in {absent stale unknown}} {
+        lappend faults "sign-off report of $level $state: $reason"
     }
     lappend lines [format "%-18s %-12s %12s %12s %12s %12s" "$level alone" $state $setup $hold - -]
 }
@@ -141,7 +164,6 @@ foreach {check side} {setup max hold min} {
         break
     }
 }
-set faults {}
 set crossings {}
 set launch_pins [all_registers -clock_pins]
 set capture_pins [all_registers -data_pins]
