@@ -53,12 +53,19 @@ endef
 
 check-layout-bad:
 	@mkdir -p $(FAULT_BUILD)
-	@rm -f $(FAULT_BUILD)/*.odb
+	@rm -f $(FAULT_BUILD)/*.odb $(FAULT_BUILD)/*_cells.txt
 	@$(call expect_failure,missing,LEVEL=fp_packer LAYOUT=$(FAULT_BUILD)/missing.odb REPORT=$(FAULT_BUILD)/missing.rpt \
 	    $(PNR_RUN) scripts/check_layout.tcl,inputs)
 	@$(call layout_case,utilization,fp_packer,utilization,utilization)
 	@$(call layout_case,slvt,fp_packer,slvt,slvt)
-	@$(call layout_case,hold,fp_packer,hold,hold_buffers)
+# buffers that a later ECO named otherwise and listed, which hold repair's names would not show, and a list
+# that is missing
+	@$(call layout_fault,hold,fp_packer,hold)
+	@$(call expect_failure,hold,LEVEL=fp_packer LAYOUT=$(FAULT_BUILD)/hold.odb HOLD_LISTS=$(FAULT_BUILD)/hold_cells.txt \
+	    REPORT=$(FAULT_BUILD)/hold.rpt $(PNR_RUN) scripts/check_layout.tcl,hold_buffers)
+	@rm -f $(FAULT_BUILD)/hold_list_missing.txt
+	@$(call expect_failure,hold_list,LEVEL=fp_packer HOLD_LISTS=$(FAULT_BUILD)/hold_list_missing.txt \
+	    REPORT=$(FAULT_BUILD)/hold_list.rpt $(PNR_RUN) scripts/check_layout.tcl,hold_buffers)
 	@$(call layout_case,pin_side,fp_packer,pin_side,pin_sides)
 	@$(call layout_case,channel,fernleaf_pol,channel,channels)
 	@$(call layout_case,aspect,fernleaf_pol,aspect,aspect bands)
@@ -67,8 +74,8 @@ check-layout-bad:
 # since its report, a packer of another outline than the top places, and the top as it stands
 	@$(call layout_fault,chip_policer,fp_policer,slvt hold)
 	@$(call layout_fault,chip_packer,fp_packer,aspect)
-	@LEVEL=fp_policer LAYOUT=$(FAULT_BUILD)/chip_policer.odb REPORT=$(FAULT_BUILD)/chip_policer.rpt \
-	    $(PNR_RUN) scripts/check_layout.tcl > $(FAULT_BUILD)/chip_policer.log 2>&1 || true
+	@LEVEL=fp_policer LAYOUT=$(FAULT_BUILD)/chip_policer.odb HOLD_LISTS=$(FAULT_BUILD)/chip_policer_cells.txt \
+	    REPORT=$(FAULT_BUILD)/chip_policer.rpt $(PNR_RUN) scripts/check_layout.tcl > $(FAULT_BUILD)/chip_policer.log 2>&1 || true
 	@LEVEL=fp_packer LAYOUT=$(FAULT_BUILD)/chip_packer.odb REPORT=$(FAULT_BUILD)/chip_packer.rpt \
 	    $(PNR_RUN) scripts/check_layout.tcl > $(FAULT_BUILD)/chip_packer.log 2>&1 || true
 	@LEVEL=fernleaf_pol REPORT=$(FAULT_BUILD)/chip_top.rpt \
@@ -77,7 +84,7 @@ check-layout-bad:
 	@$(call expect_failure,chip,OVERALL=1 REPORT=$(FAULT_BUILD)/chip.rpt \
 	    LEVEL_REPORTS='fp_policer=$(FAULT_BUILD)/chip_policer.rpt fp_packer=$(FAULT_BUILD)/chip_packer.rpt fernleaf_pol=$(FAULT_BUILD)/chip_top.rpt' \
 	    $(PNR_RUN) scripts/check_layout.tcl,fresh level outline_match slvt hold_buffers)
-	@rm -f $(FAULT_BUILD)/*.odb
+	@rm -f $(FAULT_BUILD)/*.odb $(FAULT_BUILD)/*_cells.txt
 
 # faulty copies of the workload's log
 check-workload-bad:

@@ -2,6 +2,7 @@
 # OVERALL=1 instead combines the reports of the three levels into the chip's figures, and
 # LEVEL_REPORTS="level=file ..." takes other reports for some levels.
 # LAYOUT_ROOT=build/b0 takes the B0 layouts and keeps their reports beside them.
+# HOLD_LISTS="file ..." counts the cells of further lists as inserted for hold.
 
 set levels {fp_policer fp_packer fernleaf_pol}
 set overall [expr {[info exists ::env(OVERALL)] && $::env(OVERALL)}]
@@ -55,8 +56,6 @@ set middle_reach 5.0
 set edge_tolerance 0.5
 set slvt_limit 25.0
 set hold_limit 10.0
-# Hold repair names each buffer that it inserts hold and a number, a name that no other step gives.
-set hold_pattern {^hold[0-9]+$}
 
 # file size and time of a layout, so that a report can be matched to the database it was made from
 proc stamp {file} {
@@ -101,7 +100,7 @@ if {$overall} {
         }
     }
     foreach name $levels {
-        foreach key {cells slvt_cells cell_um2 hold_um2} {
+        foreach key {cells slvt_cells cell_um2 hold_um2 hold_cells hold_gone} {
             if {![dict exists $figures $name $key]} {
                 check inputs 0 "the report of $name gives no $key"
                 finish
@@ -128,19 +127,24 @@ if {$overall} {
     set slvt_cells 0
     set cell_um2 0.0
     set hold_um2 0.0
+    set hold_cells 0
+    set hold_gone 0
     foreach name $levels {
         set times [dict get $copies $name]
         set cells [expr {$cells + $times * [dict get $figures $name cells]}]
         set slvt_cells [expr {$slvt_cells + $times * [dict get $figures $name slvt_cells]}]
         set cell_um2 [expr {$cell_um2 + $times * [dict get $figures $name cell_um2]}]
         set hold_um2 [expr {$hold_um2 + $times * [dict get $figures $name hold_um2]}]
+        set hold_cells [expr {$hold_cells + $times * [dict get $figures $name hold_cells]}]
+        set hold_gone [expr {$hold_gone + $times * [dict get $figures $name hold_gone]}]
     }
     set slvt_share [percent $slvt_cells $cells]
     check slvt [expr {$slvt_share <= $slvt_limit}] \
         [format "%.1f %% of %d cells, at most %.0f %%" $slvt_share $cells $slvt_limit]
     set hold_share [percent $hold_um2 $cell_um2]
     check hold_buffers [expr {$hold_share < $hold_limit}] \
-        [format "%.1f %% of %.1f um2 of cells, under %.0f %%" $hold_share $cell_um2 $hold_limit]
+        [format "%.1f %% of %.1f um2 of cells (%d inserted cells, %.1f um2, %d listed cells no longer placed), under %.0f %%" \
+            $hold_share $cell_um2 $hold_cells $hold_um2 $hold_gone $hold_limit]
     finish
 }
 
@@ -180,6 +184,41 @@ set die_width [microns [expr {$die_x2 - $die_x1}]]
 set die_height [microns [expr {$die_y2 - $die_y1}]]
 line [format "figure die %.3f %.3f" $die_width $die_height]
 
+# cells that hold repair inserted in A0, and that a later revision's ECO added
+# A missing or unreadable list leaves the share unjudged, which fails the check.
+set hold_lists [list build/$level/reports/hold_cells_cts.txt build/$level/reports/hold_cells_grt.txt]
+if {$layout_root ne "build"} {
+    lappend hold_lists $layout_root/$level/reports/eco_cells.txt
+}
+if {[info exists ::env(HOLD_LISTS)]} {
+    lappend hold_lists {*}$::env(HOLD_LISTS)
+}
+set listed {}
+set list_faults {}
+foreach file $hold_lists {
+    if {![file readable $file]} {
+        lappend list_faults "$file cannot be read"
+        continue
+    }
+    set handle [open $file]
+    set names [split [read $handle] \n]
+    close $handle
+    set count 0
+    foreach name $names {
+        set name [string trim $name]
+        if {$name eq ""} {
+            continue
+        }
+        if {[regexp {\s} $name]} {
+            lappend list_faults "$file holds a line that is not one name: $name"
+            break
+        }
+        dict set listed $name 1
+        incr count
+    }
+    line "hold list        $file $count cells"
+}
+
 # cells, with memories and partitions apart
 # Fill, decap and taps carry no logic, so they count in neither the SLVT share nor the cell area.
 set cells 0
@@ -213,9 +252,15 @@ foreach inst [$block getInsts] {
     if {[string match *_SL $name]} {
         incr slvt_cells
     }
-    if {[regexp $hold_pattern [$inst getName]]} {
+    if {[dict exists $listed [$inst getName]]} {
         incr hold_cells
         incr hold_area $area
+    }
+}
+set hold_gone 0
+foreach name [dict keys $listed] {
+    if {[$block findInst $name] eq "NULL"} {
+        incr hold_gone
     }
 }
 set cell_um2 [microns [microns $cell_area]]
@@ -223,7 +268,11 @@ set hold_um2 [microns [microns $hold_area]]
 line "figure cells $cells"
 line "figure slvt_cells $slvt_cells"
 line [format "figure cell_um2 %.3f" $cell_um2]
-line [format "figure hold_um2 %.3f" $hold_um2]
+if {![llength $list_faults]} {
+    line [format "figure hold_um2 %.3f" $hold_um2]
+    line "figure hold_cells $hold_cells"
+    line "figure hold_gone $hold_gone"
+}
 foreach part [dict keys $block_sizes] {
     set found [lmap inst $partitions {expr {[[$inst getMaster] getName] eq $part ? $inst : [continue]}}]
     set master [[ord::get_db] findMaster $part]
@@ -375,8 +424,13 @@ if {[llength $partitions]} {
 # threshold voltage mix and hold repair
 set slvt_share [percent $slvt_cells $cells]
 check slvt [expr {$slvt_share <= $slvt_limit}] [format "%.1f %% of %d cells (%d SLVT), at most %.0f %%" $slvt_share $cells $slvt_cells $slvt_limit]
-set hold_share [percent $hold_area $cell_area]
-check hold_buffers [expr {$hold_share < $hold_limit}] \
-    [format "%.1f %% of %.1f um2 of cells (%d buffers, %.1f um2), under %.0f %%" $hold_share $cell_um2 $hold_cells $hold_um2 $hold_limit]
+if {[llength $list_faults]} {
+    check hold_buffers 0 "[join $list_faults {; }], so the share cannot be judged"
+} else {
+    set hold_share [percent $hold_area $cell_area]
+    check hold_buffers [expr {$hold_share < $hold_limit}] [format \
+        "%.1f %% of %.1f um2 of cells (%d inserted cells, %.1f um2, of %d listed, %d no longer placed), under %.0f %%" \
+        $hold_share $cell_um2 $hold_cells $hold_um2 [dict size $listed] $hold_gone $hold_limit]
+}
 
 finish

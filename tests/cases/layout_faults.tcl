@@ -1,5 +1,6 @@
 # usage: LAYOUT=odb FAULT="name ..." OUT=odb laypnr tests/cases/layout_faults.tcl, from the project root
 # Writes a copy of a routed layout with the faults named, which scripts/check_layout.tcl must refuse.
+# The hold fault also writes the list of the cells that it added, beside OUT with the suffix _cells.txt.
 
 source flow/platform.tcl
 read_db $::env(LAYOUT)
@@ -16,6 +17,9 @@ proc logic_cells {} {
         }
         set inst
     }
+}
+proc area {inst} {
+    expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}
 }
 proc move_pin {name layer x y} {
     set bterm [[ord::get_db_block] findBTerm $name]
@@ -50,24 +54,25 @@ foreach fault $::env(FAULT) {
             }
         }
         hold {
-            # buffers under the hold repair's names until they hold 15 % of the cell area
+            # listed buffers under a name that hold repair never gives, until they hold 15 % of the cell area
             set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
             set buffer_area [expr {double([$master getWidth]) * [$master getHeight]}]
             set cell_area 0.0
-            set hold_area 0.0
             foreach inst [logic_cells] {
-                set area [expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
-                set cell_area [expr {$cell_area + $area}]
-                if {[regexp {^hold[0-9]+$} [$inst getName]]} {
-                    set hold_area [expr {$hold_area + $area}]
-                }
+                set cell_area [expr {$cell_area + [area $inst]}]
             }
-            set number 900000
-            while {$hold_area < 0.15 * $cell_area} {
-                odb::dbInst_create $block $master hold[incr number]
-                set hold_area [expr {$hold_area + $buffer_area}]
+            set added {}
+            set added_area 0.0
+            while {$added_area < 0.15 * $cell_area} {
+                set inst [odb::dbInst_create $block $master eco_buffer[llength $added]]
+                lappend added [$inst getName]
+                set added_area [expr {$added_area + $buffer_area}]
                 set cell_area [expr {$cell_area + $buffer_area}]
             }
+            set handle [open [file rootname $::env(OUT)]_cells.txt w]
+            puts $handle [join $added \n]
+            close $handle
+            puts "[llength $added] buffers added, [llength [lsearch -all -regexp $added {^hold[0-9]+$}]] of them under hold repair's names"
         }
         pin_side {
             # a configuration pin moved from the south edge to the north edge
