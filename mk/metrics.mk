@@ -38,10 +38,10 @@ done; \
 echo "$(1): refused, $$(grep -c '^FAIL' $(FAULT_BUILD)/$(1).log) checks failed"
 endef
 
-# a faulty copy of a level's routed layout
-# arguments: case, level, faults
+# a faulty copy of a level's routed layout, or of the database given
+# arguments: case, level, faults, database
 define layout_fault
-LAYOUT=$(LAYOUT_ROOT)/$(2)/final.odb FAULT='$(3)' OUT=$(FAULT_BUILD)/$(1).odb $(PNR_RUN) tests/cases/layout_faults.tcl \
+LAYOUT=$(or $(4),$(LAYOUT_ROOT)/$(2)/final.odb) FAULT='$(3)' OUT=$(FAULT_BUILD)/$(1).odb $(PNR_RUN) tests/cases/layout_faults.tcl \
     > $(FAULT_BUILD)/$(1)_fault.log 2>&1 || { echo "$(1): no faulty layout, see $(FAULT_BUILD)/$(1)_fault.log"; exit 1; }
 endef
 
@@ -51,12 +51,20 @@ $(call layout_fault,$(1),$(2),$(3)); \
 $(call expect_failure,$(1),LEVEL=$(2) LAYOUT=$(FAULT_BUILD)/$(1).odb REPORT=$(FAULT_BUILD)/$(1).rpt $(PNR_RUN) scripts/check_layout.tcl,$(4))
 endef
 
+# a faulty copy of a level's placement, which every revision keeps from A0, checked with the level's layout
+# arguments: case, level, faults
+define placement_case
+$(call layout_fault,$(1),$(2),$(3),build/$(2)/5_place.odb); \
+$(call expect_failure,$(1),LEVEL=$(2) PLACEMENT=$(FAULT_BUILD)/$(1).odb REPORT=$(FAULT_BUILD)/$(1).rpt $(PNR_RUN) scripts/check_layout.tcl,utilization)
+endef
+
 check-layout-bad:
 	@mkdir -p $(FAULT_BUILD)
 	@rm -f $(FAULT_BUILD)/*.odb $(FAULT_BUILD)/*_cells.txt
 	@$(call expect_failure,missing,LEVEL=fp_packer LAYOUT=$(FAULT_BUILD)/missing.odb REPORT=$(FAULT_BUILD)/missing.rpt \
 	    $(PNR_RUN) scripts/check_layout.tcl,inputs)
-	@$(call layout_case,utilization,fp_packer,utilization,utilization)
+	@$(call placement_case,utilization,fp_packer,utilization)
+	@$(call placement_case,utilization_edge,fp_packer,utilization_edge)
 	@$(call layout_case,slvt,fp_packer,slvt,slvt)
 # buffers that a later ECO named otherwise and listed, which hold repair's names would not show, and a list
 # that is missing

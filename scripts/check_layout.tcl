@@ -2,7 +2,8 @@
 # OVERALL=1 instead combines the reports of the three levels into the chip's figures, and
 # LEVEL_REPORTS="level=file ..." takes other reports for some levels.
 # LAYOUT_ROOT=build/b0 takes the B0 layouts and keeps their reports beside them.
-# HOLD_LISTS="file ..." counts the cells of further lists as inserted for hold.
+# PLACEMENT=odb takes another placed database of the level, and HOLD_LISTS="file ..." counts the cells of
+# further lists as inserted for hold.
 
 set levels {fp_policer fp_packer fernleaf_pol}
 set overall [expr {[info exists ::env(OVERALL)] && $::env(OVERALL)}]
@@ -44,11 +45,10 @@ proc percent {part whole} {
 }
 
 # limits
-# The utilization targets come from the first synthesis. The clock tree, port buffers and repair add up to
-# about 6 % to the placed cells and the late ECO up to 3 % more, which is 5 points at the packer's 58 %, so
-# a routed partition may stand 5 points above its target, and 2 below it as at placement.
-set utilization_below 2.0
-set utilization_above 5.0
+# The utilization targets hold at placement, before the clock tree, where the floorplan was sized from the
+# synthesized cells (Fernleaf-POL specification, section Sizes and margins). The clock tree, repair and an ECO
+# add cells after that, so the routed figure is reported beside it without a limit.
+set utilization_tolerance 1.0
 set channel_limit 12.0
 set band_limit 12.0
 set aspect_band {4.5 5.5}
@@ -156,6 +156,41 @@ if {![info exists block_sizes]} {
 }
 set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "$layout_root/$level/final.odb"}]
 line "level            $level"
+
+# cells with taps, macros and core of a block, without fill or decap, in square database units
+proc core_use {block} {
+    set cells 0
+    set macros 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {wide([$master getWidth]) * [$master getHeight]}]
+        if {[$master isBlock]} {
+            incr macros $area
+        } elseif {![regexp $::filler_pattern [$master getName]]} {
+            incr cells $area
+        }
+    }
+    set core [$block getCoreArea]
+    list $cells $macros [expr {wide([$core dx]) * [$core dy]}] [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+}
+
+# utilization at placement, before the clock tree
+# Every revision keeps the placement of A0, whose database is read and cleared before the layout is read.
+set placement [expr {[info exists ::env(PLACEMENT)] ? $::env(PLACEMENT) : "build/$level/5_place.odb"}]
+set placed {}
+if {![file readable $placement]} {
+    set placement_fault "$placement cannot be read"
+} elseif {[catch {read_db $placement} message]} {
+    set placement_fault "$placement cannot be read: $message"
+} elseif {[ord::get_db_block] eq "NULL" || [[ord::get_db_block] getName] ne $level} {
+    set placement_fault "$placement holds no block $level"
+} else {
+    set placed [core_use [ord::get_db_block]]
+    line "placement        $placement [join [stamp $placement] { }]"
+}
+if {[ord::get_db_block] ne "NULL"} {
+    ord::clear
+}
 if {![file readable $layout]} {
     check inputs 0 "$layout cannot be read"
     finish
@@ -224,8 +259,6 @@ foreach file $hold_lists {
 set cells 0
 set slvt_cells 0
 set cell_area 0
-set tap_area 0
-set macro_area 0
 set hold_cells 0
 set hold_area 0
 set partitions {}
@@ -237,14 +270,12 @@ foreach inst [$block getInsts] {
         if {[dict exists $block_sizes $name]} {
             lappend partitions $inst
         }
-        incr macro_area $area
         continue
     }
     if {[regexp $filler_pattern $name]} {
         continue
     }
     if {[$master getType] eq "CORE_WELLTAP"} {
-        incr tap_area $area
         continue
     }
     incr cells
@@ -281,18 +312,26 @@ foreach part [dict keys $block_sizes] {
     }
 }
 
-# utilization over the core
-set core [$block getCoreArea]
-set core_area [expr {wide([$core dx]) * [$core dy]}]
-set utilization [percent [expr {$cell_area + $tap_area + $macro_area}] $core_area]
-set detail [format "%.1f %%: %.1f um2 of cells with taps and %.1f um2 of macros over %.1f um2 of core" $utilization \
-    [microns [microns [expr {$cell_area + $tap_area}]]] [microns [microns $macro_area]] [microns [microns $core_area]]]
-if {$utilization_target eq ""} {
-    check utilization 1 "$detail, no target at this level"
+# utilization over the core, at placement and routed
+lassign [core_use $block] routed_cells routed_macros routed_core routed_box
+set routed [percent [expr {$routed_cells + $routed_macros}] $routed_core]
+if {[info exists placement_fault]} {
+    check utilization 0 [format "%s, so the target cannot be judged (routed %.1f %%)" $placement_fault $routed]
 } else {
-    set low [expr {$utilization_target - $utilization_below}]
-    set high [expr {$utilization_target + $utilization_above}]
-    check utilization [expr {$utilization >= $low && $utilization <= $high}] "$detail, target $utilization_target %, $low to $high"
+    lassign $placed placed_cells placed_macros placed_core placed_box
+    set utilization [percent [expr {$placed_cells + $placed_macros}] $placed_core]
+    line [format "figure utilization %.2f %.2f" $utilization $routed]
+    set detail [format "%.1f %% at placement: %.1f um2 of cells with taps and %.1f um2 of macros over %.1f um2 of core; routed %.1f %%, %+.1f points" \
+        $utilization [microns [microns $placed_cells]] [microns [microns $placed_macros]] [microns [microns $placed_core]] \
+        $routed [expr {$routed - $utilization}]]
+    if {$placed_box ne $routed_box} {
+        check utilization 0 "$detail, but the core of $placement is not the layout's"
+    } elseif {$utilization_target eq ""} {
+        check utilization 1 "$detail, no target at this level"
+    } else {
+        check utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+            "$detail, target $utilization_target % within $utilization_tolerance point at placement"
+    }
 }
 
 # channels between partitions and bands above and below them

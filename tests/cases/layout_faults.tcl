@@ -1,5 +1,5 @@
 # usage: LAYOUT=odb FAULT="name ..." OUT=odb laypnr tests/cases/layout_faults.tcl, from the project root
-# Writes a copy of a routed layout with the faults named, which scripts/check_layout.tcl must refuse.
+# Writes a copy of a routed or placed layout with the faults named, which scripts/check_layout.tcl must refuse.
 # The hold fault also writes the list of the cells that it added, beside OUT with the suffix _cells.txt.
 
 source flow/platform.tcl
@@ -39,6 +39,28 @@ foreach fault $::env(FAULT) {
                     odb::dbInst_destroy $inst
                 }
             }
+        }
+        utilization_edge {
+            # logic cells removed until the utilization stands 1.5 points below the level's target
+            source flow/settings/[$block getName].tcl
+            set core [$block getCoreArea]
+            set core_area [expr {double([$core dx]) * [$core dy]}]
+            set used 0.0
+            foreach inst [$block getInsts] {
+                if {![regexp $filler_pattern [[$inst getMaster] getName]]} {
+                    set used [expr {$used + [area $inst]}]
+                }
+            }
+            foreach inst [logic_cells] {
+                if {100.0 * $used / $core_area <= $utilization_target - 1.5} {
+                    break
+                }
+                if {![$inst isDoNotTouch]} {
+                    set used [expr {$used - [area $inst]}]
+                    odb::dbInst_destroy $inst
+                }
+            }
+            puts [format "utilization %.2f %%, target %s %%" [expr {100.0 * $used / $core_area}] $utilization_target]
         }
         slvt {
             # four cells in ten swapped to their SLVT twin
