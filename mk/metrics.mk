@@ -38,10 +38,10 @@ done; \
 echo "$(1): refused, $$(grep -c '^FAIL' $(FAULT_BUILD)/$(1).log) checks failed"
 endef
 
-# a faulty copy of a level's routed layout
-# arguments: case, level, faults
+# a faulty copy of a level's routed layout, or of the database given
+# arguments: case, level, faults, database
 define layout_fault
-LAYOUT=$(LAYOUT_ROOT)/$(2)/final.odb FAULT='$(3)' OUT=$(FAULT_BUILD)/$(1).odb $(PNR_RUN) tests/cases/layout_faults.tcl \
+LAYOUT=$(or $(4),$(LAYOUT_ROOT)/$(2)/final.odb) FAULT='$(3)' OUT=$(FAULT_BUILD)/$(1).odb $(PNR_RUN) tests/cases/layout_faults.tcl \
     > $(FAULT_BUILD)/$(1)_fault.log 2>&1 || { echo "$(1): no faulty layout, see $(FAULT_BUILD)/$(1)_fault.log"; exit 1; }
 endef
 
@@ -51,14 +51,29 @@ $(call layout_fault,$(1),$(2),$(3)); \
 $(call expect_failure,$(1),LEVEL=$(2) LAYOUT=$(FAULT_BUILD)/$(1).odb REPORT=$(FAULT_BUILD)/$(1).rpt $(PNR_RUN) scripts/check_layout.tcl,$(4))
 endef
 
+# a faulty copy of a level's placement, which every revision keeps from A0, checked with the level's layout
+# arguments: case, level, faults
+define placement_case
+$(call layout_fault,$(1),$(2),$(3),build/$(2)/5_place.odb); \
+$(call expect_failure,$(1),LEVEL=$(2) PLACEMENT=$(FAULT_BUILD)/$(1).odb REPORT=$(FAULT_BUILD)/$(1).rpt $(PNR_RUN) scripts/check_layout.tcl,utilization)
+endef
+
 check-layout-bad:
 	@mkdir -p $(FAULT_BUILD)
-	@rm -f $(FAULT_BUILD)/*.odb
+	@rm -f $(FAULT_BUILD)/*.odb $(FAULT_BUILD)/*_cells.txt
 	@$(call expect_failure,missing,LEVEL=fp_packer LAYOUT=$(FAULT_BUILD)/missing.odb REPORT=$(FAULT_BUILD)/missing.rpt \
 	    $(PNR_RUN) scripts/check_layout.tcl,inputs)
-	@$(call layout_case,utilization,fp_packer,utilization,utilization)
+	@$(call placement_case,utilization,fp_packer,utilization)
+	@$(call placement_case,utilization_edge,fp_packer,utilization_edge)
 	@$(call layout_case,slvt,fp_packer,slvt,slvt)
-	@$(call layout_case,hold,fp_packer,hold,hold_buffers)
+# buffers that a later ECO named otherwise and listed, which hold repair's names would not show, and a list
+# that is missing
+	@$(call layout_fault,hold,fp_packer,hold)
+	@$(call expect_failure,hold,LEVEL=fp_packer LAYOUT=$(FAULT_BUILD)/hold.odb HOLD_LISTS=$(FAULT_BUILD)/hold_cells.txt \
+	    REPORT=$(FAULT_BUILD)/hold.rpt $(PNR_RUN) scripts/check_layout.tcl,hold_buffers)
+	@rm -f $(FAULT_BUILD)/hold_list_missing.txt
+	@$(call expect_failure,hold_list,LEVEL=fp_packer HOLD_LISTS=$(FAULT_BUILD)/hold_list_missing.txt \
+	    REPORT=$(FAULT_BUILD)/hold_list.rpt $(PNR_RUN) scripts/check_layout.tcl,hold_buffers)
 	@$(call layout_case,pin_side,fp_packer,pin_side,pin_sides)
 	@$(call layout_case,channel,fernleaf_pol,channel,channels)
 	@$(call layout_case,aspect,fernleaf_pol,aspect,aspect bands)
@@ -67,8 +82,8 @@ check-layout-bad:
 # since its report, a packer of another outline than the top places, and the top as it stands
 	@$(call layout_fault,chip_policer,fp_policer,slvt hold)
 	@$(call layout_fault,chip_packer,fp_packer,aspect)
-	@LEVEL=fp_policer LAYOUT=$(FAULT_BUILD)/chip_policer.odb REPORT=$(FAULT_BUILD)/chip_policer.rpt \
-	    $(PNR_RUN) scripts/check_layout.tcl > $(FAULT_BUILD)/chip_policer.log 2>&1 || true
+	@LEVEL=fp_policer LAYOUT=$(FAULT_BUILD)/chip_policer.odb HOLD_LISTS=$(FAULT_BUILD)/chip_policer_cells.txt \
+	    REPORT=$(FAULT_BUILD)/chip_policer.rpt $(PNR_RUN) scripts/check_layout.tcl > $(FAULT_BUILD)/chip_policer.log 2>&1 || true
 	@LEVEL=fp_packer LAYOUT=$(FAULT_BUILD)/chip_packer.odb REPORT=$(FAULT_BUILD)/chip_packer.rpt \
 	    $(PNR_RUN) scripts/check_layout.tcl > $(FAULT_BUILD)/chip_packer.log 2>&1 || true
 	@LEVEL=fernleaf_pol REPORT=$(FAULT_BUILD)/chip_top.rpt \
@@ -77,7 +92,7 @@ check-layout-bad:
 	@$(call expect_failure,chip,OVERALL=1 REPORT=$(FAULT_BUILD)/chip.rpt \
 	    LEVEL_REPORTS='fp_policer=$(FAULT_BUILD)/chip_policer.rpt fp_packer=$(FAULT_BUILD)/chip_packer.rpt fernleaf_pol=$(FAULT_BUILD)/chip_top.rpt' \
 	    $(PNR_RUN) scripts/check_layout.tcl,fresh level outline_match slvt hold_buffers)
-	@rm -f $(FAULT_BUILD)/*.odb
+	@rm -f $(FAULT_BUILD)/*.odb $(FAULT_BUILD)/*_cells.txt
 
 # faulty copies of the workload's log
 check-workload-bad:

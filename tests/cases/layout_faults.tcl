@@ -1,5 +1,6 @@
 # usage: LAYOUT=odb FAULT="name ..." OUT=odb laypnr tests/cases/layout_faults.tcl, from the project root
-# Writes a copy of a routed layout with the faults named, which scripts/check_layout.tcl must refuse.
+# Writes a copy of a routed or placed layout with the faults named, which scripts/check_layout.tcl must refuse.
+# The hold fault also writes the list of the cells that it added, beside OUT with the suffix _cells.txt.
 
 source flow/platform.tcl
 read_db $::env(LAYOUT)
@@ -16,6 +17,9 @@ proc logic_cells {} {
         }
         set inst
     }
+}
+proc area {inst} {
+    expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}
 }
 proc move_pin {name layer x y} {
     set bterm [[ord::get_db_block] findBTerm $name]
@@ -36,6 +40,28 @@ foreach fault $::env(FAULT) {
                 }
             }
         }
+        utilization_edge {
+            # logic cells removed until the utilization stands 1.5 points below the level's target
+            source flow/settings/[$block getName].tcl
+            set core [$block getCoreArea]
+            set core_area [expr {double([$core dx]) * [$core dy]}]
+            set used 0.0
+            foreach inst [$block getInsts] {
+                if {![regexp $filler_pattern [[$inst getMaster] getName]]} {
+                    set used [expr {$used + [area $inst]}]
+                }
+            }
+            foreach inst [logic_cells] {
+                if {100.0 * $used / $core_area <= $utilization_target - 1.5} {
+                    break
+                }
+                if {![$inst isDoNotTouch]} {
+                    set used [expr {$used - [area $inst]}]
+                    odb::dbInst_destroy $inst
+                }
+            }
+            puts [format "utilization %.2f %%, target %s %%" [expr {100.0 * $used / $core_area}] $utilization_target]
+        }
         slvt {
             # four cells in ten swapped to their SLVT twin
             set count 0
@@ -50,24 +76,25 @@ foreach fault $::env(FAULT) {
             }
         }
         hold {
-            # buffers under the hold repair's names until they hold 15 % of the cell area
+            # listed buffers under a name that hold repair never gives, until they hold 15 % of the cell area
             set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
             set buffer_area [expr {double([$master getWidth]) * [$master getHeight]}]
             set cell_area 0.0
-            set hold_area 0.0
             foreach inst [logic_cells] {
-                set area [expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
-                set cell_area [expr {$cell_area + $area}]
-                if {[regexp {^hold[0-9]+$} [$inst getName]]} {
-                    set hold_area [expr {$hold_area + $area}]
-                }
+                set cell_area [expr {$cell_area + [area $inst]}]
             }
-            set number 900000
-            while {$hold_area < 0.15 * $cell_area} {
-                odb::dbInst_create $block $master hold[incr number]
-                set hold_area [expr {$hold_area + $buffer_area}]
+            set added {}
+            set added_area 0.0
+            while {$added_area < 0.15 * $cell_area} {
+                set inst [odb::dbInst_create $block $master eco_buffer[llength $added]]
+                lappend added [$inst getName]
+                set added_area [expr {$added_area + $buffer_area}]
                 set cell_area [expr {$cell_area + $buffer_area}]
             }
+            set handle [open [file rootname $::env(OUT)]_cells.txt w]
+            puts $handle [join $added \n]
+            close $handle
+            puts "[llength $added] buffers added, [llength [lsearch -all -regexp $added {^hold[0-9]+$}]] of them under hold repair's names"
         }
         pin_side {
             # a configuration pin moved from the south edge to the north edge
