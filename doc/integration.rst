@@ -2,65 +2,497 @@ Fernleaf-POL integration notes
 ==============================
 
 Fernleaf-POL is delivered as one hardened top, ``fernleaf_pol``, which holds four copies of the hardened policer
-partition and one packer partition. The chip places it as a strip between the ACL stage to the north and the
-fabric header builder to the south. What the block does at its ports is in the Fernleaf-POL interface, and its
-structure in the Fernleaf-POL specification.
+partition ``fp_policer`` and one packer partition ``fp_packer``. The chip places it as a strip between the ACL
+stage to the north and the fabric header builder to the south. What the block does at its ports is given in the
+Fernleaf-POL interface and its structure in the Fernleaf-POL specification.
 
-Placement and pins
+The A0 figures below come from the whole sign-off runs recorded in the run record *Sign-off at every level*, with
+the figures of commits ``f46673f`` (policer), ``ed40158`` (packer) and ``dcfde32`` (top). The B0 figures come
+from the runs of the run record *B0 ECO*, commit ``0b32312``. Pins, outlines and obstructions were read from the
+final DEF and the abstract LEF of each level, which those runs signed off. Power, static drop and every slack that
+involves the memories rest on the kit's single-corner SRAM model and are estimates.
+
+Outline
+-------
+
+Every level is a rectangle with its origin at the south-west corner. The partitions are placed unrotated (``N``)
+in the top, each with a halo of 1.08 um on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Die (um)
+     - Die area (um2)
+     - Core (um)
+     - Lower-left corner in the top (um)
+   * - ``fernleaf_pol``
+     - the block
+     - 634.716 x 122.040
+     - 77,460.7
+     - 632.556 x 119.880, from (1.080, 1.080)
+     - ``-``
+   * - ``fp_packer``
+     - ``u_pack``
+     - 48.600 x 68.040
+     - 3,306.7
+     - 46.440 x 64.800, from (1.080, 2.160)
+     - (12.096, 41.040)
+   * - ``fp_policer``
+     - ``u_pol0`` to ``u_pol3``
+     - 132.732 x 99.360
+     - 13,188.3
+     - 130.572 x 96.120, from (1.080, 2.160)
+     - (70.848, 10.800), (213.840, 10.800), (356.832, 10.800), (499.824, 10.800)
+
+From west to east the top holds its west region (x up to 12.1 um), the packer, and policers 0 to 3, with
+channels of 10.15 um west of policer 0 and 10.26 um between the policers. The policers span y = 10.80 to
+110.16 um, which leaves a south band of 10.80 um and a north band of 11.88 um. The packer's north edge (y =
+109.08 um) is aligned to within the 2.16 um corner grid of the policers' north edges, and its south edge stands at
+y = 41.04 um.
+
+Pins
+----
+
+Signal pins sit on the die edge. Pins on the north and south edges are M5 shapes of 0.024 x 0.216 um, and pins on
+the west edge are M4 shapes of 0.216 x 0.024 um. The east edge has no pins. Positions are the pin centres, along
+the edge from the die's south-west corner. The order and spread of each group are set by the pin placement of
+each level in flow/settings/, on a pitch of 0.096 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Edge, layer
+     - Position (um)
+   * - core clock and reset
+     - ``clk``, ``rst_n``
+     - north, M5
+     - x = 316.764 and 316.956
+   * - descriptor fields for the packer
+     - ``desc0_data[71:0]``, ``desc1_data[71:0]``
+     - north, M5
+     - x = 318.348 to 340.380
+   * - valid, length and input color
+     - ``desc0_vld``, ``desc1_vld``, ``descN_data[87:72]``
+     - north, M5
+     - x = 341.340 to 346.380
+   * - meter 0 enable and index
+     - ``descN_data[97:88]``
+     - north, M5
+     - x = 347.340 to 350.364
+   * - meter 1 enable and index
+     - ``descN_data[107:98]``
+     - north, M5
+     - x = 351.372 to 354.348
+   * - meter 2 enable and index
+     - ``descN_data[117:108]``
+     - north, M5
+     - x = 421.692 to 424.716, above policer 2
+   * - meter 3 enable and index
+     - ``descN_data[127:118]``
+     - north, M5
+     - x = 564.684 to 567.708, above policer 3
+   * - extension words, pipe 0
+     - ``ext0_vld``, ``ext0_data[127:0]``
+     - south, M5
+     - x = 14.076 to 110.844
+   * - extension words, pipe 1
+     - ``ext1_vld``, ``ext1_data[127:0]``
+     - south, M5
+     - x = 112.860 to 197.196
+   * - scan inputs
+     - ``scan_en``, ``scan_in[20:0]``
+     - west, M4
+     - y = 1.980 to 7.980
+   * - scan outputs
+     - ``scan_out[20:0]``
+     - west, M4
+     - y = 8.508 to 12.492
+   * - APB reset and clock
+     - ``presetn``, ``pclk``
+     - west, M4
+     - y = 13.980 and 15.996
+   * - APB
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``,
+       ``apb_pready``, ``apb_pslverr``
+     - west, M4
+     - y = 19.980 to 60.012
+   * - supplies
+     - ``VDD``, ``VSS``
+     - top face, M9
+     - see Power
+
+The two pipes' descriptor bits alternate along the north edge, so the closest signal pins there are 0.144 um
+apart. On the west edge they are at least 0.192 um apart. The partitions' pins face the top only, and are listed
+for the views of each partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge, layer
+     - Ports, west to east (x in um)
+   * - ``fp_policer``
+     - north, M5
+     - pipe 0 (``out0_color``, ``pipe0_color``, ``pipe0_len``, ``pipe0_idx``, ``pipe0_vld``) 7.980 to 53.100,
+       ``stamp`` 55.740 to 63.708, ``clk`` 65.052, ``rst_n`` 67.692, pipe 1 79.644 to 124.764
+   * - ``fp_policer``
+     - south, M5
+     - ``cfg_ack``, ``cfg_err``, ``cfg_rdata`` 31.452 to 37.404, ``cfg_req``, ``cfg_write``, ``cfg_addr``,
+       ``cfg_wdata``, ``scan_en`` 62.988 to 69.372, ``scan_in[3:0]``, ``scan_out[3:0]`` 94.956 to 101.340
+   * - ``fp_policer``
+     - supplies, M6
+     - ``VDD`` and ``VSS``, 18 horizontal straps each
+   * - ``fp_packer``
+     - north, M5
+     - ``ext0_*`` and ``ext1_*`` 0.780 to 25.788, ``clk`` 26.220, ``rst_n`` 26.412, ``pipeN_vld``,
+       ``pipeN_info``, ``pipeN_mcolor`` 26.796 to 47.820
+   * - ``fp_packer``
+     - south, M5
+     - configuration port 1.980 to 40.620, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]`` 41.580 to 46.620
+   * - ``fp_packer``
+     - supplies, M6
+     - ``VDD`` and ``VSS``, 12 horizontal straps each
+
+Clock entry points
 ------------------
 
-Descriptor pins lie on the east half of the north edge and extension-word pins on the west half of the south
-edge. ``clk`` and ``rst_n`` enter at the middle of the north edge. APB, ``pclk``, ``presetn`` and the scan pins lie
-on the west edge. Signals use M1 to M7 inside the block, and M7 runs north to south only. M8 and M9 carry power.
+``clk`` enters at the middle of the north edge and ``pclk`` on the west edge. The top's tree delivers ``clk`` to
+every partition pin early by that partition's own insertion delay, so the block presents one insertion delay for
+each clock. The chip's clock tree must deliver each clock to its pin early by this delay, so that the block's port
+registers see the edge together with the chip registers they exchange data with. The port budgets count from that
+mean arrival.
 
-Timing at the boundary
-----------------------
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Port registers
+     - Mean arrival at SS
+     - at TT
+     - at FF
+   * - ``clk``
+     - north, M5, x = 316.764 um
+     - 519
+     - 446.0 ps
+     - 320.0 ps
+     - 247.0 ps
+   * - ``pclk``
+     - west, M4, y = 15.996 um
+     - 82
+     - 128.1 ps
+     - 87.7 ps
+     - 65.5 ps
+
+These are sign-off's own figures (its extraction, both modes alike) from the top's A0 run of commit ``dcfde32``.
+The B0 run of commit ``0b32312`` gives the same ``clk`` figures and 128.2 ps and 65.5 ps for ``pclk``. At every
+corner and in both revisions, the port registers of ``clk`` lie within 15.7 ps of their mean and those of
+``pclk`` within 3.9 ps. The flow's final-stage report of the same A0 layout, with the flow's own extraction and
+over all of the top's ``clk`` registers, gives a mean of 433.6 ps at SS (419.9 to 456.2 ps) and 237.9 ps at FF
+(226.9 to 254.5 ps).
+
+Every input of the block, clocks included, was timed with a ``BUFx2_ASAP7_75t_R`` driving it. Clock paths inside
+the block are held to 100 ps of transition.
+
+Port budgets
+------------
+
+The budgets are the constraints of the top, constraints/fernleaf_pol.sdc, read in each mode through its mode
+file. Each budget counts from the mean arrival of its clock at the block's port registers, the reference that
+sign-off uses for port budgets (``signoff help timing``). In terms of the edge at the block's pin, a budget
+therefore moves by the insertion delay of the corner. An input with 410 ps outside the block must arrive within
+856 ps of the ``clk`` edge at the pin at SS and 657 ps at FF, and with a minimum delay of 0 it must not change
+before 446 ps (SS) or 247 ps (FF) after that edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Budget outside the block
-   * - ``desc*``
+     - Outside the block in ``func`` (max)
+     - Outside the block in ``shift`` (max)
+     - Minimum
+   * - ``desc0_*``, ``desc1_*`` (inputs)
      - ``clk``
-     - input delay up to 410 ps
-   * - ``ext*``
+     - 410 ps
+     - 410 ps
+     - 0
+   * - ``ext0_*``, ``ext1_*`` (outputs)
      - ``clk``
-     - output delay up to 455 ps
-   * - ``apb_*``
+     - 455 ps
+     - 455 ps
+     - 0
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata`` (inputs)
      - ``pclk``
-     - 2.5 ns each way
-   * - ``scan_*``
-     - shift clock, 10 ns
-     - 4.0 ns each way
+     - 2.5 ns
+     - 2.5 ns
+     - 0
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` (outputs)
+     - ``pclk``
+     - 2.5 ns
+     - 2.5 ns
+     - 0
+   * - ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - ``clk``
+     - 100 ps
+     - 4.0 ns
+     - 0
+   * - ``scan_en``, ``scan_in[20]``, ``scan_out[20]``
+     - ``pclk``
+     - 100 ps
+     - 4.0 ns
+     - 0
+   * - ``rst_n``
+     - none
+     - 909 ps from the pin to its synchronizer
+     - 909 ps
+     - no hold check
+   * - ``presetn``
+     - none
+     - 5.0 ns from the pin to its synchronizer
+     - 5.0 ns
+     - no hold check
 
-Budgets count from the mean clock arrival at the block's port registers, which sit beside the pins. Drivers
-are taken as BUFx2 and loads as 4 fF. ``rst_n`` and ``presetn`` are asynchronous at the pins and are synchronized
-inside. ``scan_en`` must be 0 in functional operation.
+.. list-table::
+   :header-rows: 1
 
-Clocks and resets
------------------
+   * - Mode
+     - ``clk``
+     - ``pclk``
+     - Case analysis
+   * - ``func``
+     - 909 ps
+     - 5.0 ns, asynchronous to ``clk``
+     - ``scan_en`` = 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` = 1
 
-``clk`` runs at 1.1 GHz and ``pclk`` at 200 MHz with no phase relation. In scan shift both run at 100 MHz. The
-minimum lengths of ``rst_n`` (32 ``clk`` cycles and 4 ``pclk`` cycles) and of ``presetn`` (8 ``pclk`` cycles,
-with ``clk`` running) are conditions on the chip's reset controller. The SRAMs keep their contents through
-``rst_n``, and software writes every meter before use.
+Both modes use 30 ps of setup uncertainty, 5 ps of hold uncertainty (10 ps in B0), derates of 5% early and late
+on cells and nets (10% on the memories), a ``BUFx2_ASAP7_75t_R`` at every input and 4 fF on every output. The
+100 ps budget of the scan pins in ``func`` only keeps them constrained, since they carry nothing outside shift.
+``scan_en`` must be held at 0 in functional operation. ``rst_n`` and ``presetn`` are asynchronous at the pins and
+are bounded only to the first stage of their synchronizers. Between ``clk`` and ``pclk`` the only crossings are
+inside the block.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The mode files of each level in the hand-off views carry the budgets above. In the views read for these notes
+they still take the mean arrival from a helper of the sign-off installation, which a chip flow does not have.
+Stand-alone files replace them, giving every budget as a number for SS and for FF. The reference that those
+numbers count from is to be named in this paragraph when the stand-alone files are committed.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. ``rst_n`` is synchronized in ``clk`` and ``presetn`` in
+``pclk``, each by two stages, and every flop then resets synchronously. The minimum lengths are conditions on the
+chip's reset controller (Fernleaf-POL interface, section Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clocks while asserted
+     - Effect
+   * - ``rst_n``
+     - 32 ``clk`` cycles and 4 ``pclk`` cycles
+     - ``clk`` and ``pclk`` running
+     - resets every register of the ``clk`` domain. Meters keep their SRAM words and are taken as not updated
+       (E = 4095 at the next update), and the time stamp restarts from 0
+   * - ``presetn``
+     - 8 ``pclk`` cycles
+     - ``pclk`` and ``clk`` running
+     - resets the APB bridge only. Traffic and the ``clk`` domain carry on
+
+With edge e the first ``clk`` edge that samples ``rst_n`` low and edge r the first that samples it high, a
+descriptor taken at e - 14 or earlier is delivered, one taken from e - 13 to r + 2 is dropped, and one taken at
+r + 3 or later is processed normally. An APB transfer whose setup phase comes 8 ``pclk`` cycles or more after
+``rst_n`` rises is served normally, and one in the first ``pclk`` cycle after the rise ends with PSLVERR. After
+``presetn`` rises, the first transfer is held until the bridge leaves reset and is then served. Because
+``rst_n`` does not clear the SRAMs, software must write every meter with a bucket write before use. The
+Fernleaf-POL specification, section Reset tree, derives the minimum lengths.
 
 Power
 -----
 
-The block's grid ends in M9 straps. Its static drop of 2.5% at the top level rests on bumps on a 50 um grid per
-rail, centred on the block, VSS 25 um east of VDD along the rows, with each feed under a 16 um pad on M9. The chip's bump plan must give at
-least this, or the drop figure does not hold. Each partition adds at most 0.5%, within the 3% per rail of the
-statement of work. Each of the 32 SRAMs is counted at 2.0 mW.
+The block's supply pins are ``VDD`` and ``VSS`` on M9, 59 vertical straps of each net, 1.6 um wide, running from
+y = 1.07 to 120.97 um. Each net's straps repeat every 10.8 um, ``VDD`` from x = 6.28 to 632.68 um and ``VSS``
+from x = 3.08 to 629.48 um. The grid below them is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Top
+     - Partitions
+   * - M1, M2
+     - rails along the rows
+     - rails along the rows
+   * - M5
+     - straps 0.12 um wide every 5.4 um, outside the partitions
+     - straps 0.12 um wide every 2.7 um
+   * - M6
+     - straps 0.288 um wide every 5.4 um, outside the partitions
+     - straps 0.288 um wide every 5.4 um, horizontal, which are the partitions' supply pins
+   * - M7
+     - straps 0.544 um wide every 10.8 um, joined to the partitions' M6 straps
+     - none
+   * - M8
+     - horizontal straps 1.6 um wide every 10.8 um
+     - none
+   * - M9
+     - vertical straps 1.6 um wide every 10.8 um, the supply pins
+     - none
+
+The static drop of the top assumes that the chip feeds each rail from bumps on a 50 um grid centred on the die,
+``VSS`` 25 um east of ``VDD`` along the rows, each bump with a 16 um pad landing on the M9 straps of its own net
+beneath it. Sign-off feeds the top at points on those straps under each pad, 1 um apart, which gives 39 ``VDD``
+bumps with 867 points and 36 ``VSS`` bumps with 816 points (scripts/bump_sources.py writes them into the top's
+sign-off configuration from the final DEF). The chip's bump plan must give at least this, or the drop figures
+below do not hold. Each partition is judged on its own with its M6 pins as ideal supplies. The figures are
+sign-off's static drop at each level and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - A0 ``VDD``
+     - A0 ``VSS``
+     - B0 ``VDD``
+     - B0 ``VSS``
+   * - ``fp_policer``
+     - 0.5%
+     - 0.322%
+     - 0.365%
+     - 0.323%
+     - 0.365%
+   * - ``fp_packer``
+     - 0.5%
+     - 0.221%
+     - 0.212%
+     - 0.223%
+     - 0.213%
+   * - ``fernleaf_pol``
+     - 2.5%
+     - 2.259%
+     - 1.853%
+     - 2.262%
+     - 1.854%
+
+The drops of the top and a partition add. On ``VDD``, the worse rail, they come to 2.58% in both revisions,
+against the 3% per rail of the Fernleaf-POL specification, section Power. The power behind them is 112.3 mW for
+the block in A0 and 112.5 mW in B0, at TT on the testbench's workload, with 25.12 mW for each policer and 5.32 mW
+for the packer. Each of the 32 SRAMs is counted at 2.0 mW.
+
+Blockages and keep-outs
+-----------------------
+
+The abstract LEF of the top obstructs its whole outline on M1 to M9, so the chip must route nothing over the block
+below its pad layer. Inside, signals are routed on M2 to M7, with M7 running north to south only, and the grid
+uses M1, M2 and M5 to M9 as listed under Power. The M9 straps are the block's supply pins and must be left free
+for the bump pads. The block draws nothing above M9. The abstracts of the partitions obstruct M1 to M6 over their
+outlines, which matters only to the top.
+
+Scan
+----
+
+In scan shift (``scan_en`` = 1, both clocks at 100 MHz) every flop of the block lies on one of 21 chains, each
+from ``scan_in[k]`` to ``scan_out[k]``. The chains are stitched by placement after the first global placement,
+and the lengths below are those of each level's scan report for the signed-off layouts. Each stage of a chain
+inverts, so a chain of odd length delivers the complement of the bit shifted in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Chains at the block's ports
+     - Clock
+     - Length (flops)
+   * - ``fp_policer``
+     - 4
+     - 4k to 4k + 3 for ``u_polk``
+     - ``clk``
+     - 1,447, 1,446, 1,446, 1,446
+   * - ``fp_packer``
+     - 2
+     - 16 and 17
+     - ``clk``
+     - 1,783, 1,783
+   * - ``fernleaf_pol``
+     - 21 at its ports, 3 of its own
+     - 18 and 19
+     - ``clk``
+     - 622, 621
+   * - ``fernleaf_pol``
+     -
+     - 20
+     - ``pclk``
+     - 88
+
+The top's own flops lie only on chains 18 to 20, and its chains 0 to 17 run through the partitions. No chain mixes
+clocks or ends on a synchronizer's first stage. Shift through every chain of the routed netlists is checked by
+``make scan-shift-all``.
 
 Views and revisions
 -------------------
 
 ``make handoff`` writes the views of both revisions into build/handoff, one folder for each revision and level:
 the routed database, GDS, DEF, abstract LEF, parasitics, a netlist without fill, tap and decap cells, Liberty at
-SS, TT and FF, and the mode constraints. A0 is the routed database of each level. B0 is the ECO of the late change on it, with
-hold buffers added and every A0 cell, pin and clock tree unchanged, so the two share their abstracts and pin
-positions. The constraints source the level's base file and the budget helpers of the sign-off installation
-(/opt/signoff/sdc.tcl), which a chip flow must provide or replace by fixed delays from the table above.
+SS, TT and FF, and the mode constraints. A0 is the routed database of each level. B0 is an ECO on it for the late
+change of the Fernleaf-POL specification, section Late change, which adds hold buffers with every A0 cell, pin and
+clock tree locked. The two revisions share their abstracts (the LEF files are identical) and pin positions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A0
+     - B0
+   * - hold uncertainty, both corners
+     - 5 ps
+     - 10 ps
+   * - maximum transition on data nets (clock paths 100 ps in both)
+     - 150 ps
+     - 100 ps
+   * - cells added (policer, packer, top)
+     - none
+     - 565, 192 and 119, that is 1.85%, 1.88% and 1.20% of the placed cells
+   * - setup slack at SS, ``func``
+     - +50.5, +127.8, +118.7 ps
+     - +50.5, +127.8, +123.4 ps
+   * - hold slack at FF
+     - +4.1, +6.9, +9.2 ps
+     - +6.7, +4.4, +8.4 ps
+   * - power of the block
+     - 112.3 mW
+     - 112.5 mW
+   * - pins, outline, clock tree, placement of A0 cells
+     - as signed off
+     - unchanged, checked by sign-off's frozen check
+
+The B0 cells are hold buffers, and at the top also the repair of one net over 100 ps. The sign-off limits lock
+``max_slew_ns`` at 0.150, and a revision's own configuration cannot override it. B0's 100 ps limit on every net
+therefore binds through ``set_max_transition`` in the B0 constraints, which sign-off's electrical check reads.
+
+Estimates and what was not checked
+----------------------------------
+
+- The SRAM's Liberty is the kit's single-corner model, derated by 10% at every corner. Every timing figure that
+  touches the memories is an estimate, the policers' slacks among them.
+- The memories' power is taken as the specification's 2.0 mW each, not from the model, so the power and all drop
+  figures are estimates. Activity comes from a run without cell delays, which leaves out glitch power.
+- The drop figures are static. They hold only with the bump plan given under Power.
+- The kit has no antenna rules, so no antenna check was made.
+- Nothing outside the block was checked with it: the chip's clock tree, its drivers and loads at the pins, and
+  anything the chip places above M9.
+- The hand-off constraints depend on the sign-off installation, as described under Hand-off constraints.
