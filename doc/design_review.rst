@@ -1,10 +1,10 @@
 Fernleaf-POL design review
 ==========================
 
-The plan was reviewed against the statement of work by working concrete cases through it. Each row gives the
-case that failed, its severity, the fix now in the Fernleaf-POL specification or the Fernleaf-POL interface,
-and the test or run that covers it. Rows R1 to R14 come from the first review of the plan, and rows S1 to S4
-from a second one.
+The Fernleaf-POL specification was reviewed by working concrete cases through it. Each row gives the case that
+failed, its severity, the fix now in the Fernleaf-POL specification or the Fernleaf-POL interface, and the test
+or run that covers it. Rows R1 to R14 come from the first review of the specification, and rows S1 to S4 from a
+second one.
 
 .. list-table::
    :header-rows: 1
@@ -101,10 +101,11 @@ from a second one.
        top's own.
      - sign-off's clocks and slack checks at the top
    * - R14
-     - The bump grid behind the top's drop figure is not in the statement of work.
+     - The top's drop figure rests on a bump grid that the chip, not the block, decides.
      - low
-     - The integration notes state it as a condition on the chip.
-     - the integration notes
+     - The Fernleaf-POL specification, section Power, states the grid as an assumption, and the integration
+       notes (Power) state it as a condition on the chip.
+     - the integration notes, and sign-off's drop check at the top fed at the bump sites
    * - S1
      - An update whose write lands at the edge where the stamp crosses a half-wrap boundary had its age
        overwritten with 0 while the others incremented, so a hit 4,159 ticks later took 63 ticks instead of
