@@ -426,6 +426,15 @@ Sizes and margins
    * - Quantity
      - Derivation
      - Value
+   * - policer cells
+     - estimate 24,000, first synthesis with 8 profiles (run record *Trial netlist, all levels placed*)
+     - about 24,489
+   * - packer cells
+     - estimate 18,000, first synthesis (same record)
+     - about 8,245
+   * - top cells
+     - estimate 8,000, first synthesis (same record)
+     - about 3,165
    * - policer core
      - (4,423 um2 of placed cells with taps + 8 x 280.9 um2 of memories, from their LEF) / 0.53
      - 130.6 x 96.1 um, 53.1%
@@ -446,6 +455,9 @@ Sizes and margins
    * - latency
      - the register chain of Data flow and latency, from the input register to the output register
      - 17 cycles
+
+The packer and the top came out far below their estimates because the estimates were off, not the design, and
+no logic was added to reach a size.
 
 Late change
 -----------
