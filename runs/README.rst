@@ -1,9 +1,11 @@
 Runs
 ====
 
-One row per level and run. Slack is worst setup slack at SS in ``func`` with 5% derates and 30 ps of setup
-uncertainty, hold the worst hold slack, and area the placed cell area with taps plus macros. A dash marks a
-figure that the stage reached does not give.
+One row per level and run, with the commit that recorded the row's figures. Slack is worst setup slack at SS
+in ``func`` with 5% derates and 30 ps of setup uncertainty, hold the worst hold slack, and area the placed cell
+area with taps plus macros. A run that failed or stayed open says so in the stage column, with the checks or
+criteria it missed. A dash marks a figure that the stage reached does not give, and n/r a figure that the
+run gave but that no record kept.
 
 .. list-table::
    :header-rows: 1
@@ -17,6 +19,7 @@ figure that the stage reached does not give.
      - Overflow
      - DRC
      - Area (um2)
+     - Commit
    * - trial, 16 profiles
      - ``fp_policer``
      - placement, ideal clocks
@@ -26,6 +29,7 @@ figure that the stage reached does not give.
      - ``-``
      - ``-``
      - 4,924 + 2,247
+     - ``ddaddc9``
    * - trial, 16 profiles
      - ``fp_packer``
      - placement, ideal clocks
@@ -35,6 +39,7 @@ figure that the stage reached does not give.
      - ``-``
      - ``-``
      - 1,538
+     - ``ddaddc9``
    * - trial, 16 profiles
      - ``fernleaf_pol``
      - placement, ideal clocks
@@ -44,6 +49,7 @@ figure that the stage reached does not give.
      - ``-``
      - ``-``
      - 1,203 + 59,327
+     - ``ddaddc9``
    * - trial, 8 profiles
      - ``fp_policer``
      - placement, ideal clocks
@@ -53,6 +59,7 @@ figure that the stage reached does not give.
      - ``-``
      - ``-``
      - 4,424 + 2,247
+     - ``ddaddc9``
    * - trial, 8 profiles
      - ``fp_packer``
      - placement, ideal clocks
@@ -62,6 +69,7 @@ figure that the stage reached does not give.
      - ``-``
      - ``-``
      - 1,743
+     - ``ddaddc9``
    * - trial, 8 profiles
      - ``fernleaf_pol``
      - placement, ideal clocks
@@ -71,6 +79,37 @@ figure that the stage reached does not give.
      - ``-``
      - ``-``
      - 1,097 + 56,060
+     - ``ddaddc9``
+   * - memories on the register tree
+     - ``fp_policer``
+     - clock tree, FAIL: memory inputs under the 15 ps hold floor
+     - n/r
+     - n/r
+     - +0.5 (memory inputs)
+     - ``-``
+     - ``-``
+     - n/r
+     - ``45083d4``
+   * - M6 reserve 0.25
+     - ``fp_policer``
+     - global route, FAIL: overflow over the memories
+     - n/r
+     - n/r
+     - n/r
+     - 8 edges
+     - ``-``
+     - n/r
+     - ``45083d4``
+   * - no M5 obstruction over the pin columns
+     - ``fp_policer``
+     - detailed route, FAIL: violations beside the east memories
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 1,446
+     - n/r
+     - ``45083d4``
    * - routed, 8 profiles
      - ``fp_policer``
      - detailed route and fill
@@ -80,6 +119,7 @@ figure that the stage reached does not give.
      - 0
      - 0
      - 4,583 + 2,247
+     - ``45083d4``
    * - routed, 8 profiles
      - ``fp_packer``
      - detailed route and fill
@@ -89,6 +129,7 @@ figure that the stage reached does not give.
      - 0
      - 0
      - 1,841
+     - ``45083d4``
    * - routed, 8 profiles
      - ``fernleaf_pol``
      - detailed route and fill
@@ -98,7 +139,47 @@ figure that the stage reached does not give.
      - 0
      - 0
      - 1,253 + 56,060
-
+     - ``98cea10``
+   * - first whole sign-off
+     - ``fp_policer``
+     - sign-off, SIGNOFF FAIL on structure, ir (VSS 0.540%) and record
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - ``98cea10``
+   * - first whole sign-off
+     - ``fernleaf_pol``
+     - sign-off, SIGNOFF FAIL on structure, crossings, ir (VDD 3.841%, VSS 3.446%), levels and record, 301.7 mW
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - ``98cea10``, ``6def2be``
+   * - memory view without placeholder power
+     - ``fp_policer``
+     - sign-off, SIGNOFF OPEN on ir (VSS 0.540%)
+     - +52.0
+     - 0
+     - +8.4 (FF)
+     - n/r
+     - n/r
+     - 4,485 + 2,247
+     - ``a84c860``
+   * - memory view without placeholder power, fed over every M9 strap
+     - ``fernleaf_pol``
+     - sign-off, SIGNOFF FAIL on levels and record, 112.2 mW
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - ``6def2be``
    * - signed off
      - ``fp_policer``
      - sign-off, SIGNOFF PASS
@@ -108,15 +189,17 @@ figure that the stage reached does not give.
      - 0
      - 0
      - 4,481 + 2,247
+     - ``f46673f``
    * - signed off
      - ``fp_packer``
-     - sign-off, SIGNOFF PASS
+     - sign-off, SIGNOFF PASS (its first whole run)
      - +127.8
      - 0
      - +6.9 (FF)
      - 0
      - 0
      - 1,823
+     - ``ed40158``
    * - signed off
      - ``fernleaf_pol``
      - sign-off, SIGNOFF PASS
@@ -126,7 +209,37 @@ figure that the stage reached does not give.
      - 0
      - 0
      - 1,189 + 56,060
-
+     - ``dcfde32``
+   * - A0 layout, B0 constraints
+     - ``fp_policer``
+     - flow timing before the ECO, FAIL: hold at FF
+     - n/r
+     - n/r
+     - -2.1 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``0b32312``
+   * - A0 layout, B0 constraints
+     - ``fp_packer``
+     - flow timing before the ECO
+     - n/r
+     - n/r
+     - +0.3 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``0b32312``
+   * - A0 layout, B0 constraints
+     - ``fernleaf_pol``
+     - flow timing before the ECO
+     - n/r
+     - n/r
+     - +0.6 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``0b32312``
    * - B0 ECO
      - ``fp_policer``
      - sign-off, SIGNOFF PASS
@@ -136,6 +249,7 @@ figure that the stage reached does not give.
      - 0
      - 0
      - 4,522 + 2,247
+     - ``0b32312``
    * - B0 ECO
      - ``fp_packer``
      - sign-off, SIGNOFF PASS
@@ -145,6 +259,7 @@ figure that the stage reached does not give.
      - 0
      - 0
      - 1,837
+     - ``0b32312``
    * - B0 ECO
      - ``fernleaf_pol``
      - sign-off, SIGNOFF PASS
@@ -154,8 +269,19 @@ figure that the stage reached does not give.
      - 0
      - 0
      - 1,198 + 56,060
+     - ``0b32312``
 
 The records: 2026-12-25-trial.rst, 2026-12-25-partitions-routed.rst, 2026-12-25-signoff-first.rst,
-2026-12-25-signoff-pass.rst and 2026-12-25-b0-eco.rst. The rows named signed off and B0 ECO give the
-sign-off command's own figures, from its own extraction.
-runs/signoff.csv is the figure record that the sign-off command writes with ``--record``.
+2026-12-25-signoff-pass.rst and 2026-12-25-b0-eco.rst. The rows of sign-off runs give the sign-off command's own
+figures, from its own extraction, and the rows of the flow its own.
+
+The failed and open runs kept only the figures that their records quote. The sign-off command empties its report
+folder at every run, so the reports of the first whole runs were replaced by those of the passing runs, and their
+slacks, routing and DRC counts and areas are not recorded. The policer's open run passed every check but the drop,
+drc and routing included, and its slacks and area are those written to the figure record at ``a84c860``. The
+packer has one row for its first whole run, which passed and stands as its signed-off run. A run of the top's drop
+check alone, made between the second top run and the passing one, read 0.499% because it left out the partitions'
+power. It was a partial run, and its figure stands in no row.
+
+runs/signoff.csv is the figure record that the sign-off command writes with ``--record`` and compares with
+otherwise.
