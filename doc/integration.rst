@@ -284,7 +284,7 @@ Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
 The mode files of each level in the hand-off views carry the budgets above. In the views read for these notes
-they still take the mean arrival from a helper of the sign-off installation, which a chip flow does not have.
+they still take the mean arrival from a script of the sign-off installation, which a chip flow does not have.
 Stand-alone files replace them, giving every budget as a number for SS and for FF. The reference that those
 numbers count from is to be named in this paragraph when the stand-alone files are committed.
 
