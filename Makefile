@@ -43,14 +43,16 @@ FLOW_place := flow/place.tcl flow/report_place.tcl
 FLOW_cts := flow/cts.tcl flow/report_route.tcl $(TREE_HOOK)
 FLOW_grt := flow/grt.tcl flow/report_route.tcl
 FLOW_drt := flow/drt.tcl flow/report_route.tcl
-FLOW_final := flow/final.tcl flow/report_route.tcl
+FLOW_final := flow/final.tcl flow/port_latency.tcl flow/report_route.tcl
 # The top is laid out against the partitions' routed views. BLOCK_VIEW=place takes their placed views, which
 # need no routing.
 BLOCK_VIEW ?= final
 export BLOCK_VIEW
 ifeq ($(BLOCK_VIEW),final)
+# The port registers' latency of each partition sets the delay of its clock pin in the top's tree.
 ABSTRACTS_fernleaf_pol := $(foreach part,$(PARTITIONS),build/fernleaf_pol/blocks/$(part).lef \
-    build/$(part)/final_ss.lib build/$(part)/final_ff.lib build/$(part)/final.gds)
+    build/$(part)/final_ss.lib build/$(part)/final_ff.lib build/$(part)/final.gds \
+    build/$(part)/final_ss_ports.tcl build/$(part)/final_ff_ports.tcl)
 else
 ABSTRACTS_fernleaf_pol := $(foreach part,$(PARTITIONS),build/$(part)/$(part).lef build/$(part)/$(part)_place_ss.lib \
     build/$(part)/$(part)_place_ff.lib)
@@ -178,6 +180,12 @@ build/$(1)/final_ss.lib: build/$(1)/final.odb build/$(1)/final.spef
 	LEVEL=$(1) BUILD=build/$(1) CORNER=SS $$(PNR_RUN) flow/final.tcl 2>&1 | tee build/$(1)/logs/final_view_ss.log
 	@$$(call check_log,build/$(1)/logs/final_view_ss.log)
 
+build/$(1)/final_ss_ports.tcl: build/$(1)/final_ss.lib
+	@test -f $$@ || { echo "$$@ was not written with $$<"; exit 1; }
+
+build/$(1)/final_ff_ports.tcl: build/$(1)/final_ff.lib
+	@test -f $$@ || { echo "$$@ was not written with $$<"; exit 1; }
+
 build/$(1)/final_tt.lib: build/$(1)/final.odb build/$(1)/final.spef
 	LEVEL=$(1) BUILD=build/$(1) CORNER=TT $$(PNR_RUN) flow/final.tcl 2>&1 | tee build/$(1)/logs/final_view_tt.log
 	@$$(call check_log,build/$(1)/logs/final_view_tt.log)
@@ -218,7 +226,7 @@ final-views: $(foreach part,$(PARTITIONS),$(foreach corner,ss tt ff,build/$(part
 # B0: an ECO on each routed A0 level against the B0 constraints, in build/b0 beside the A0 databases,
 # which stay as they are. The top's ECO reads the partitions' B0 views.
 B0 := build/b0
-FLOW_eco := flow/eco.tcl flow/final.tcl flow/report_route.tcl
+FLOW_eco := flow/eco.tcl flow/final.tcl flow/port_latency.tcl flow/report_route.tcl
 B0_BLOCKS_fernleaf_pol := $(foreach part,$(PARTITIONS),$(B0)/fernleaf_pol/blocks/$(part).lef \
     $(B0)/$(part)/final_ss.lib $(B0)/$(part)/final_ff.lib $(B0)/$(part)/final.gds)
 B0_ENV_fernleaf_pol := BLOCK_BUILD=$(B0) BLOCK_VIEW=final

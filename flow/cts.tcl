@@ -152,6 +152,50 @@ if {[llength $memories]} {
     }
 }
 
+# The tree builder balances a partition's clock pin to the latest register in its view, and the port
+# registers see the clock earlier by the difference. Buffers at the pin delay it by that much at SS,
+# so that the registers on either side of each boundary meet. A buffer stays only where it halves the
+# error at least: the smallest one delays the pin by about 23 ps, and a policer's 13 ps is left alone.
+if {[info exists block_port_latency]} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set partition_delays {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $block_port_latency SS $master]} {
+            continue
+        }
+        set latency [read_port_latency [dict get $block_port_latency SS $master]]
+        set wanted [expr {[dict get $latency tree] - [dict get $latency mean]}]
+        set pin [get_pins [$inst getName]/clk]
+        set start [clock_arrival $pin SS]
+        set added 0.0
+        for {set count 0} {$count < 4} {incr count} {
+            set buffer [insert_buffer -buffer_cell [lindex $partition_clock_buffers 0] -load_pins $pin \
+                -buffer_name partition_clock_delay -net_name partition_clock]
+            set buffer_inst [$block findInst [get_full_name $buffer]]
+            set best ""
+            foreach cell $partition_clock_buffers {
+                $buffer_inst swapMaster [[ord::get_db] findMaster $cell]
+                estimate_parasitics -placement
+                set error [expr {abs($wanted - ([clock_arrival $pin SS] - $start))}]
+                if {$best eq "" || $error < [lindex $best 1]} {
+                    set best [list $cell $error]
+                }
+            }
+            if {[lindex $best 1] > abs($wanted - $added) / 2} {
+                remove_buffers [get_full_name $buffer]
+                estimate_parasitics -placement
+                break
+            }
+            $buffer_inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+            estimate_parasitics -placement
+            set added [expr {[clock_arrival $pin SS] - $start}]
+        }
+        lappend partition_delays [format "%s %.1f of %.1f ps" [$inst getName] $added $wanted]
+    }
+}
+
 # port budgets against the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -195,5 +239,10 @@ if {$sram_hold ne ""} {
         "memory clock     [llength $memories] memories from [$tap_net getName]"]
 } else {
     set stage_lines {}
+}
+if {[info exists partition_delays]} {
+    foreach line $partition_delays {
+        lappend stage_lines "partition clock  $line later at SS"
+    }
 }
 source flow/report_route.tcl

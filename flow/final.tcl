@@ -19,6 +19,8 @@ if {[info exists ::env(CORNER)]} {
     read_sdc $sdc
     set_propagated_clock [all_clocks]
     write_timing_model -library_name ${level}_final_[string tolower $corner] $build/final_[string tolower $corner].lib
+    set port_latency_file $build/final_[string tolower $corner]_ports.tcl
+    source flow/port_latency.tcl
     exit
 }
 

@@ -71,3 +71,21 @@ proc repair_hold {margin list_file} {
     }
     close $handle
 }
+
+# {mean min max registers tree} in ps from a partition's port latency file
+proc read_port_latency {file} {
+    source $file
+    return $port_latency
+}
+
+# a rising clock's arrival at a pin, midway between early and late
+proc clock_arrival {pin {scene ""}} {
+    set options [expr {$scene eq "" ? {} : [list -scene $scene]}]
+    with_output_to_variable text {
+        report_arrival {*}$options -digits 3 $pin
+    }
+    if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}

@@ -123,7 +123,8 @@ proc table_value {table slew} {
     set y2 [lindex $values $position]
     expr {$y1 + ($y2 - $y1) * ($slew - $x1) / ($x2 - $x1)}
 }
-# Each partition is held against the top's registers that launch into it or capture from it. The
+# Each partition is held against the top's registers that launch into it or capture from it, with its
+# port registers' latency from its own database where that is given. The
 # global routes read the top's clock skew up to 16 ps above extraction, so the limit is judged only
 # on extracted wires, and the figures before routing are for guidance.
 set boundary_lines {}
@@ -163,6 +164,10 @@ if {[info exists boundary_skew_limit]} {
             with_output_to_variable text {report_slews -scenes $corner -digits 2 $pin}
             regexp {\^ [-\d.]+:([-\d.]+)} $text -> slew
             set inside [table_value [dict get $delays $master] $slew]
+            if {[info exists block_port_latency]} {
+                set latency [read_port_latency [dict get $block_port_latency $corner $master]]
+                set inside [expr {$inside - [dict get $latency tree] + [dict get $latency mean]}]
+            }
             set latency [expr {$arrival + $inside}]
             set first [tcl::mathfunc::min {*}$arrivals]
             set last [tcl::mathfunc::max {*}$arrivals]

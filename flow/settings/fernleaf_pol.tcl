@@ -127,6 +127,12 @@ if {$block_view eq "final"} {
     set level_build [expr {[info exists build] ? $build : "build/fernleaf_pol"}]
     set block_lefs [list $level_build/blocks/fp_policer.lef $level_build/blocks/fp_packer.lef]
     set block_libs [dict get $block_corner_libs SS]
+    foreach view_corner {SS FF} {
+        set suffix [string tolower $view_corner]
+        foreach part {fp_policer fp_packer} {
+            dict set block_port_latency $view_corner $part $block_build/$part/final_${suffix}_ports.tcl
+        }
+    }
 }
 set block_gds [list $block_build/fp_policer/final.gds $block_build/fp_packer/final.gds]
 
@@ -152,6 +158,7 @@ set clock_max_skew 30
 set tree_setup_margin 20
 set sram_clock_pins {}
 set boundary_skew_limit 40
+set partition_clock_buffers $clock_buffers
 
 # global route
 # The bands beside the packer's north-east corner overflowed by one track, at seven gcell edges with

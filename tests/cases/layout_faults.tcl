@@ -1,4 +1,4 @@
-# usage: LAYOUT=odb FAULT="name ..." OUT=odb laypnr tests/cases/layout_faults.tcl, from the project root
+# LAYOUT=odb FAULT="name ..." OUT=odb, run by the layout tool from the project root (make check-layout-bad)
 # Writes a copy of a routed or placed layout with the faults named, which scripts/check_layout.tcl must refuse.
 # The hold fault also writes the list of the cells that it added, beside OUT with the suffix _cells.txt.
 
