@@ -110,7 +110,8 @@ check-workload-bad:
 
 # every check of the final layouts on the B0 layouts, which fails after all have run if any failed
 B0_REVISION := LAYOUT_ROOT=build/b0 SDC_SUFFIX=_b0 SIGNOFF_SUFFIX=_b0
-B0_CHECKS := scan-shift-all reset-check-all check-layout-all clock-slew-all flat-timing boundary-skew check-workload
+# Flat timing compares with the whole sign-off runs, which CI does not make, so CI leaves it out.
+B0_CHECKS ?= check-b0-constraints scan-shift-all reset-check-all check-layout-all clock-slew-all flat-timing boundary-skew check-workload
 
 b0-checks:
 	@failed=""; \
@@ -120,3 +121,38 @@ b0-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "b0-checks: failed:$$failed"; exit 1; fi; \
 	echo "b0-checks: every check passed"
+
+# B0's hold uncertainty and transition limits in every mode file, and A0's files refused by the same check
+.PHONY: check-b0-constraints check-b0-constraints-bad
+B0_CONSTRAINT_BUILD := build/b0/constraints
+BLOCK_LIBS_fernleaf_pol = $(foreach part,$(PARTITIONS),build/b0/$(part)/final_ss.lib)
+define b0_constraint_session
+LEVEL=$(1) LAYOUT=build/b0/$(1)/final.odb SDC=$(2) REPORT=$(B0_CONSTRAINT_BUILD)/$(3).rpt BLOCK_LIBS='$(BLOCK_LIBS_$(1))' \
+    $(PNR_RUN) scripts/b0_constraints.tcl > $(B0_CONSTRAINT_BUILD)/$(3).log 2>&1
+endef
+
+check-b0-constraints:
+	@mkdir -p $(B0_CONSTRAINT_BUILD)
+	@status=0; \
+	for level in $(LEVELS); do \
+	    for mode in "" _func _shift; do \
+	        name=$${level}_b0$$mode; \
+	        $(call b0_constraint_session,$$level,constraints/$$name.sdc,$$name) || status=1; \
+	        grep -E '^(FAIL|Error)|hold uncertainty|max transition' $(B0_CONSTRAINT_BUILD)/$$name.log || { echo "$$name: no figures"; status=1; }; \
+	    done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "B0 constraints fail"; exit 1; fi; \
+	echo "B0 constraints pass"
+
+check-b0-constraints-bad:
+	@mkdir -p $(B0_CONSTRAINT_BUILD)
+	@for level in $(LEVELS); do \
+	    status=0; \
+	    $(call b0_constraint_session,$$level,constraints/$${level}_func.sdc,$${level}_a0_func) || status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "$$level: the A0 constraints gave $$status, not 1"; exit 1; fi; \
+	    grep -q "^FAIL.*hold uncertainty of clk is 5.0 ps" $(B0_CONSTRAINT_BUILD)/$${level}_a0_func.log || \
+	        { echo "$$level: the A0 hold uncertainty was not found"; exit 1; }; \
+	    grep -q "^FAIL.*maximum transition 150.0 ps" $(B0_CONSTRAINT_BUILD)/$${level}_a0_func.log || \
+	        { echo "$$level: the A0 transition limit was not found"; exit 1; }; \
+	    echo "$$level: A0 constraints refused"; \
+	done

@@ -59,13 +59,15 @@ done
 
 # own checks of the final layouts, and of the workload that the top's bench run printed
 step bump-sources make check-bump-sources
-for check in scan-shift-all reset-check-all check-layout-all clock-slew-all flat-timing boundary-skew; do
+# Flat timing is judged against each level's whole sign-off run, which only make signoff makes, so CI
+# skips it and its faulty cases.
+for check in scan-shift-all reset-check-all check-layout-all clock-slew-all boundary-skew; do
     step "$check" make "$check"
 done
 step workload make check-workload WORKLOAD_LOG="build/signoff/fernleaf_pol.function/bench/run.test=workload,seed=1.log"
 
 # each own check refuses a faulty case
-for check in scan-shift reset-check check-layout clock-slew flat-timing boundary-skew; do
+for check in scan-shift reset-check check-layout clock-slew boundary-skew; do
     step "$check-bad" make "$check-bad"
 done
 step check-bump-sources-bad make check-bump-sources-bad
@@ -80,7 +82,9 @@ for level in $levels; do
     step "frozen-${level}_b0" signoff run "signoff/${level}_b0.toml" -j "$jobs" --only "$groups" \
         --out "build/signoff/${level}_b0.frozen"
 done
-step b0-checks make b0-checks WORKLOAD_LOG="build/signoff/fernleaf_pol.function/bench/run.test=workload,seed=1.log"
+step b0-constraints-bad make check-b0-constraints-bad
+step b0-checks make b0-checks WORKLOAD_LOG="build/signoff/fernleaf_pol.function/bench/run.test=workload,seed=1.log" \
+    B0_CHECKS="check-b0-constraints scan-shift-all reset-check-all check-layout-all clock-slew-all boundary-skew check-workload"
 
 echo
 [ "$listed" -gt 0 ] && echo "$listed listed misses (signoff/pending)"

@@ -55,6 +55,7 @@ for level in fp_policer fp_packer fernleaf_pol; do
     step "signoff-${level}_b0" signoff_level "${level}_b0"
 done
 step b0-checks make b0-checks
+step b0-constraints-bad make check-b0-constraints-bad
 
 echo
 for level in fp_policer fp_packer fernleaf_pol fp_policer_b0 fp_packer_b0 fernleaf_pol_b0; do

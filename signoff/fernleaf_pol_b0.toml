@@ -57,6 +57,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
+# B0's hold uncertainty of 10 ps, in every clock and mode. Sign-off judges each key by the first entry
+# that matches, which is the included limits' 5 ps, so these entries do not bind: a copy of the B0 mode
+# files with 5 ps passed the sdc check. make check-b0-constraints holds the 10 ps instead.
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["func"]
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+uncertainty_ns = [0.010, 0.030]
+
+# The locked max_slew_ns of 0.150 cannot be tightened from here either, so the 100 ps limit on every
+# net binds through the set_max_transition of the B0 constraints, which the electrical check reads.
+
 # The specification gives functional ports no budget in scan shift, and scan ports none in functional
 # operation, yet every port must stay constrained in every mode. These entries keep the functional budgets
 # in shift and give the scan pins 100 ps outside the block in functional operation.

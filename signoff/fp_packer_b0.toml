@@ -36,6 +36,22 @@ sdc = ["constraints/fp_packer_b0_func.sdc"]
 name = "shift"
 sdc = ["constraints/fp_packer_b0_shift.sdc"]
 
+# B0's hold uncertainty of 10 ps, in every clock and mode. Sign-off judges each key by the first entry
+# that matches, which is the included limits' 5 ps, so these entries do not bind: a copy of the B0 mode
+# files with 5 ps passed the sdc check. make check-b0-constraints holds the 10 ps instead.
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+uncertainty_ns = [0.010, 0.030]
+
+# The locked max_slew_ns of 0.150 cannot be tightened from here either, so the 100 ps limit on every
+# net binds through the set_max_transition of the B0 constraints, which the electrical check reads.
+
 # port budgets: the top spends at most 450 ps of each cycle on its side of every boundary
 [[timing.port]]
 name = "scan_*"
