@@ -156,8 +156,9 @@ Checks of the final layouts
 ---------------------------
 
 These checks read the routed databases of each level as the flow leaves them, and never start the flow. Each
-runs in CI and in ``make signoff`` together with a faulty case that it must refuse with exit status 1, so that
-a check which cannot run is never read as a pass.
+runs in ``make signoff`` together with a faulty case that it must refuse with exit status 1, so that a check
+which cannot run is never read as a pass. CI runs them all except flat timing and its faulty cases, which
+compare with each level's whole sign-off run, a run that CI does not make.
 
 .. list-table::
    :header-rows: 1
@@ -178,27 +179,41 @@ a check which cannot run is never read as a pass.
      - the first registers of ``rst_n`` take 1
    * - ``flat-timing``
      - the top with its four policers and the packer, each copy with its own parasitics, ``func`` and
-       ``shift`` at SS and FF, against each level's own sign-off figures
-     - the policer's parasitics scaled tenfold
+       ``shift`` at SS and FF, against each level's own sign-off figures. It fails when a level's sign-off
+       report is absent, stale (a layout, view or constraint file that it judged has changed since) or lacks
+       its verdict, input hashes or the figures of the mode and corner
+     - the policer's parasitics scaled tenfold, and in three more sessions the packer's report absent, the
+       policer's stale and the top's without its setup figure
    * - ``boundary-skew``
      - the clock arrivals of the launching and capturing registers of every cross-level path, within 40 ps at
-       SS and FF
+       SS and FF (the specification's limit; the layouts are held to 30 ps by the flow, see the Fernleaf-POL
+       specification, section Clocking)
      - the packer's root clock buffer replaced by a BUFx2
    * - ``clock-slew``
      - every pin of every clock tree of each level at SS, TT and FF in both modes, at most 100 ps, and no
        register or memory clock pin off every tree
      - the packer's parasitics scaled tenfold
    * - ``check-layout``
-     - utilization from 2 points below to 5 above its target (53% policer, 58% packer), channels and bands at
-       most 12 um, the aspect within 4.5 to 5.5, every port on its side, SLVT at most 25% of cells and hold
-       buffers under 10% of cell area, per level and for the chip
-     - nine faulty layouts, one for each rule, and stale level reports
+     - utilization at placement, before the clock tree, within 1 point of its target (53% policer, 58%
+       packer), with the routed figure and its growth reported beside it, channels and bands at most 12 um,
+       the aspect within 4.5 to 5.5, every port on its side, SLVT at most 25% of cells, and hold buffers under
+       10% of cell area, counted from the lists of cells that hold repair inserted at the clock tree and routing
+       stages and, in B0, that the ECO added. A missing list fails the check, and listed cells no longer placed
+       are reported. Per level and for the chip
+     - eleven faulty layouts and lists: cells removed from a copy of the packer's placement, a placement 1.5
+       points under its target, buffers under another name with their own list, a missing list, one for each
+       other rule, and stale level reports
    * - ``check-workload``
      - the workload's log: latency 17, throughput 100% and a passing bench
      - five altered logs
    * - ``check-bump-sources``
      - the top's feed points in its sign-off configuration, written again from the final layout
      - a point moved in the configuration
+   * - ``check-b0-constraints``
+     - every B0 mode file of each level read in a timing session: hold uncertainty of at least 10 ps on every
+       clock and a maximum transition of at most 100 ps on the design. Sign-off judges uncertainty by the
+       first matching entry of its limits, which is A0's 5 ps, so this check holds B0's figure
+     - each level's A0 functional constraints
 
 ``make b0-checks`` runs every one of these checks again on the B0 layouts, with the B0 constraints and against
 the B0 sign-off runs. The B0 scan chains are held to the lengths of the A0 scan reports, since the ECO must
@@ -212,10 +227,9 @@ Weaknesses of these checks:
 - Flat timing uses the flow's extraction, one set for every corner, not sign-off's. In the flat session the
   top's port budgets are taken from the mean clock arrival of every register, partition registers included.
 - The faulty cases are large faults. They show that each check fails, not how close to its limit it can see.
-- The layout checks count hold buffers by the name that hold repair gives. The B0 ECO's buffers carry that
-  name and are counted, and the top's five slew-repair buffers are not hold buffers. A later ECO that named
-  its buffers otherwise would be missed.
-- Flat timing shows each level's own sign-off figures beside its own, and does not fail when a level's report
-  is absent or older than its layout.
+- The B0 share of hold buffers counts every cell that the ECO added, the top's five slew-repair buffers among
+  them.
+- A listed hold cell that a later stage removed or renamed is reported, not failed.
+- A sign-off report's freshness covers its build and constraint inputs only.
 - The freshness of the flat netlists rests on file dates.
 - The workload check does not compare the log's date with the RTL's.
