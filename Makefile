@@ -259,32 +259,13 @@ b0: $(foreach level,$(LEVELS),$(B0)/$(level)/final.gds $(B0)/$(level)/final.def)
     $(foreach part,$(PARTITIONS),$(foreach corner,ss tt ff,$(B0)/$(part)/final_$(corner).lib))
 
 # hand-off views of each revision and level: database, GDS, DEF, abstract LEF, Liberty at SS, TT and FF, netlist,
-# parasitics and the mode constraints, which source the level's base file and /opt/signoff/sdc.tcl
+# parasitics, standalone constraints of each mode and corner and, for B0, the ECO's inputs, with a manifest
 HANDOFF := build/handoff
+HANDOFF_SCRIPTS := scripts/handoff.sh scripts/handoff_view.tcl scripts/handoff_constraints.tcl scripts/port_slacks.tcl \
+    scripts/compare_port_slacks.py scripts/export_final_netlist.tcl scripts/check_gds_partitions.py
 handoff: route-all final-views route-top build/fernleaf_pol/final.def b0 \
-    $(foreach part,$(PARTITIONS),build/$(part)/final_tt.lib) scripts/handoff_view.tcl scripts/export_final_netlist.tcl
-	rm -rf $(HANDOFF)
-	for revision in a0 b0; do \
-	    root=build; suffix=; environment=; \
-	    if [ $$revision = b0 ]; then root=$(B0); suffix=_b0; environment="BLOCK_BUILD=$(B0)"; fi; \
-	    for level in $(LEVELS); do \
-	        out=$(HANDOFF)/$$revision/$$level; \
-	        mkdir -p $$out; \
-	        for view in odb gds def lef spef; do cp $$root/$$level/final.$$view $$out/$$level.$$view; done; \
-	        DATABASE=$$root/$$level/final.odb NETLIST=$$out/$$level.v $(PNR_RUN) scripts/export_final_netlist.tcl \
-	            > $$out/netlist.log 2>&1 || { cat $$out/netlist.log; exit 1; }; \
-	        for corner in SS TT FF; do \
-	            env LEVEL=$$level BUILD=$$root/$$level CORNER=$$corner SDC=constraints/$$level$$suffix.sdc $$environment \
-	                OUT=$$out/$${level}_$$(echo $$corner | tr A-Z a-z).lib $(PNR_RUN) scripts/handoff_view.tcl \
-	                > $$out/view_$$corner.log 2>&1 || { cat $$out/view_$$corner.log; exit 1; }; \
-	            $(call check_log,$$out/view_$$corner.log); \
-	        done; \
-	        cp constraints/$$level.sdc constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $$out/; \
-	        if [ $$revision = b0 ]; then cp constraints/$${level}_b0*.sdc $$out/; fi; \
-	        rm -f $$out/*.log; \
-	    done; \
-	done
-	find $(HANDOFF) -type f | sort
+    $(foreach part,$(PARTITIONS),build/$(part)/final_tt.lib) $(HANDOFF_SCRIPTS)
+	HANDOFF=$(HANDOFF) B0=$(B0) PNR_RUN='$(PNR_RUN)' LOG_FAILURES='$(LOG_FAILURES)' bash scripts/handoff.sh
 
 # one level at a time, LEVEL=fp_policer by default
 synth: $(BUILD)/1_synth.v
