@@ -161,8 +161,8 @@ Clock entry points
 ------------------
 
 ``clk`` enters at the middle of the north edge and ``pclk`` on the west edge. The top's tree delivers ``clk`` to
-every partition pin early by that partition's own insertion delay, so the block presents one insertion delay for
-each clock. The chip's clock tree must deliver each clock to its pin early by this delay, so that the block's port
+every partition pin early by the clock latency of that partition's port registers, so the block presents one
+insertion delay for each clock. The chip's clock tree must deliver each clock to its pin early by this delay, so that the block's port
 registers see the edge together with the chip registers they exchange data with. The port budgets count from that
 mean arrival.
 
@@ -283,10 +283,20 @@ inside the block.
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
-The mode files of each level in the hand-off views carry the budgets above. In the views read for these notes
-they still take the mean arrival from a script of the sign-off installation, which a chip flow does not have.
-Stand-alone files replace them, giving every budget as a number for SS and for FF. The reference that those
-numbers count from is to be named in this paragraph when the stand-alone files are committed.
+The project's own mode files place the budgets against the mean clock arrival with a script of the sign-off
+installation, which a chip flow does not have. The hand-off views carry stand-alone constraints instead, one file
+for each level, revision, mode and corner (SS, TT and FF), which read no other file. Port delays count from the
+edge of each clock at the block's own clock port (``clk``, ``pclk``), with the clock propagated through the
+block's tree from that port. Each delay is the budget above plus the block's insertion delay to the register
+nearest the tree's mean clock arrival. The early arrival applies to input minimum and output maximum delays, and
+the late arrival to input maximum and output minimum delays.
+
+Output delays also contain the clock reconvergence credit of the port's worst path against that register, 8.5 to
+44.7 ps at SS at the top, because the project's budgets count from a register inside the block and the timer
+credits the common clock path. A capture register outside the block would not get that credit, so the output
+budgets are optimistic by that much. With the stand-alone files the setup and hold slack of every port equals that
+of the project's constraints to 1 ps, which ``make handoff`` checks at every corner in both modes, and a file with
+one delay changed is refused.
 
 Resets
 ------
@@ -447,8 +457,11 @@ Views and revisions
 -------------------
 
 ``make handoff`` writes the views of both revisions into build/handoff, one folder for each revision and level:
-the routed database, GDS, DEF, abstract LEF, parasitics, a netlist without fill, tap and decap cells, Liberty at
-SS, TT and FF, and the mode constraints. A0 is the routed database of each level. B0 is an ECO on it for the late
+the routed database, GDS (the top's with the partitions' layouts inside), DEF, abstract LEF, parasitics, a
+netlist without fill, tap and decap cells, Liberty at SS, TT and FF, and stand-alone constraints of the ``func``
+and ``shift`` modes at SS, TT and FF. A README and a manifest of sizes and checksums are written with them. One
+extraction serves every corner, since the kit has one set of extraction rules. Each B0 folder also holds the ECO's
+scripts, constraints and input checksums. A0 is the routed database of each level. B0 is an ECO on it for the late
 change of the Fernleaf-POL specification, section Late change, which adds hold buffers with every A0 cell, pin and
 clock tree locked. The two revisions share their abstracts (the LEF files are identical) and pin positions.
 
@@ -483,6 +496,9 @@ clock tree locked. The two revisions share their abstracts (the LEF files are id
 The B0 cells are hold buffers, and at the top also the repair of one net over 100 ps. The sign-off limits lock
 ``max_slew_ns`` at 0.150, and a revision's own configuration cannot override it. B0's 100 ps limit on every net
 therefore binds through ``set_max_transition`` in the B0 constraints, which sign-off's electrical check reads.
+The B0 configurations also name 10 ps of hold uncertainty for every clock, but sign-off judges each key by the
+first matching entry, which is the limits' 5 ps, so the project's own check ``make check-b0-constraints`` holds
+the 10 ps and the 100 ps in every B0 mode file.
 
 Estimates and what was not checked
 ----------------------------------
@@ -495,4 +511,5 @@ Estimates and what was not checked
 - The kit has no antenna rules, so no antenna check was made.
 - Nothing outside the block was checked with it: the chip's clock tree, its drivers and loads at the pins, and
   anything the chip places above M9.
-- The hand-off constraints depend on the sign-off installation, as described under Hand-off constraints.
+- The output budgets of the hand-off constraints carry the clock reconvergence credit described under Hand-off
+  constraints.

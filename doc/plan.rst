@@ -411,8 +411,12 @@ The SRAM's Liberty has one set of tables for every corner, so sign-off derates i
 rests on it is an estimate. Its clock-to-output is 218 ps before derate, and its inputs need 50 ps of setup and
 hold. The SRAM clock pins are tapped early in each partition's tree so that every SRAM input has at least 15 ps
 of hold slack without delay cells. Cross-level paths are register to register with one boundary, so the top's
-tree delivers ``clk`` to each partition's pin early by that partition's own insertion delay, and the registers
-on both sides of every boundary see the clock within 40 ps of each other at SS and at FF. The flow repairs slew
+tree delivers ``clk`` to each partition's pin early by the clock latency of that partition's port registers, and
+the registers on both sides of every boundary see the clock within 40 ps of each other at SS and at FF. The
+layouts are held to 30 ps, which leaves 10 ps for the spread of the top's own registers to grow in an ECO. The
+tree builder balances a partition's pin to the latest register of its timing view, so a buffer before the pin
+makes up the difference where it halves the error (21 ps for the packer; the policers' 13 ps is smaller than one
+buffer's delay and is left). The flow repairs slew
 with a 20% margin and hold with a 5 ps margin at both corners. It uses RVT and LVT, with SLVT only where a path
 needs it, below 25% of cells. No multicycle path is used. The refill product and the loop are the paths to
 watch.
@@ -458,6 +462,14 @@ Sizes and margins
 
 The packer and the top came out far below their estimates because the estimates were off, not the design, and
 no logic was added to reach a size.
+
+The utilization targets, 53% for each policer and 58% for the packer, apply at placement, before the clock tree,
+the stage at which the cores were sized. Utilization there is the area of the placed cells with their taps, plus
+the memories, over the core, without fill or decap, and it must lie within 1 point of the target. The placed
+databases give 53.2% for the policer (4,423.5 um2 of cells with taps and 2,247.2 um2 of memories over
+12,550.6 um2) and 57.9% for the packer (1,742.6 um2 over 3,009.3 um2). The clock tree, repair and the B0 ECO
+add cells later, so the routed figure is reported without a limit: 54.4% and 61.2% in A0 (1.2 and 3.3 points
+above placement) and 54.7% and 61.6% in B0. The top has no utilization target.
 
 Late change
 -----------
