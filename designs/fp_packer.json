@@ -54,8 +54,8 @@
       "+test=age +seed=3",
       "+test=apb +seed=4",
       "+test=timeout +seed=5",
-      "+test=reset +seed=6",
-      "+test=preset +seed=7",
+      "+test=reset +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=preset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=color3 +seed=8",
       "+test=burst +seed=9",
       "+test=handshake +seed=10 +clk_period_ns=2.5"

@@ -43,6 +43,10 @@ for level in $levels; do
     step "function-$level" signoff run "signoff/$level.toml" -j "$jobs" --only lock,design,bench,coverage --out "build/signoff/$level.function"
 done
 
+# the reset runs of the RTL bench from random start states, and a reset fault that they must catch
+step bench-reset make bench-reset
+step bench-reset-bad make bench-reset-bad
+
 step mutants signoff run signoff/fernleaf_pol.toml -j "$jobs" --only mutants --out build/signoff/fernleaf_pol.mutants
 
 step flow-policer make ci-flow

@@ -36,6 +36,7 @@ for level in fp_policer fp_packer fernleaf_pol; do
     step "signoff-$level" signoff_level "$level"
 done
 
+step bench-reset make bench-reset
 step scan-shift make scan-shift-all
 step reset-check make reset-check-all
 step flat-timing make flat-timing
@@ -45,7 +46,7 @@ step layout-checks make check-layout-all
 step workload make check-workload
 
 # each own check refuses a faulty case
-for check in scan-shift reset-check check-layout clock-slew flat-timing boundary-skew check-workload check-bump-sources; do
+for check in bench-reset scan-shift reset-check check-layout clock-slew flat-timing boundary-skew check-workload check-bump-sources; do
     step "$check-bad" make "$check-bad"
 done
 
