@@ -17,7 +17,7 @@ export THREADS
 PYTHON_EXE ?= python3
 export PYTHON_EXE
 
-.PHONY: all sram-view views route-top route-all final-views cts grt drt final synth floorplan pdn gpl place early equivalence constraints check-floorplan bump-sources check-bump-sources check-bump-sources-bad pictures b0 handoff synth-all place-all ci-flow ci signoff clean FORCE
+.PHONY: all sram-view views route-top route-all final-views cts grt drt final synth floorplan pdn gpl place early equivalence constraints check-floorplan bump-sources check-bump-sources check-bump-sources-bad pictures b0 handoff synth-all place-all ci-flow ci signoff release clean FORCE
 all: place-all
 
 # sources of each level
@@ -354,6 +354,10 @@ ci:
 # every level from its sources to GDS, the whole sign-off run at each, and the own checks of the layouts
 signoff:
 	bash scripts/signoff.sh
+
+# make signoff, then sign-off's release bars at every level in both revisions
+release:
+	RELEASE=1 bash scripts/signoff.sh
 
 clean:
 	rm -rf $(BUILD)

@@ -58,10 +58,33 @@ done
 step b0-checks make b0-checks
 step b0-constraints-bad make check-b0-constraints-bad
 
+# the hand-off views of both revisions, with their own checks and faulty cases
+step handoff make handoff
+
+# With RELEASE=1 (make release), the release bars at every level once every step above has passed, partitions
+# first, each into a folder of its own beside the runs above.
+configurations="fp_policer fp_packer fernleaf_pol fp_policer_b0 fp_packer_b0 fernleaf_pol_b0"
+release_level() {
+    local level="$1"
+    signoff run "signoff/$level.toml" --release --out "build/signoff/$level.release" || return 1
+    grep -qE '"verdict": "PASS"' "build/signoff/$level.release/report.json"
+}
+if [ "${RELEASE:-0}" = 1 ]; then
+    if [ "${#failures[@]}" -gt 0 ]; then
+        echo "release bars not run: failed: ${failures[*]}"
+    else
+        for level in $configurations; do
+            step "release-$level" release_level "$level"
+        done
+    fi
+fi
+
 echo
-for level in fp_policer fp_packer fernleaf_pol fp_policer_b0 fp_packer_b0 fernleaf_pol_b0; do
+for level in $configurations; do
     [ -f "build/signoff/$level/report.json" ] && \
         echo "$level: $(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["verdict"])' "build/signoff/$level/report.json")"
+    [ -f "build/signoff/$level.release/report.json" ] && \
+        echo "$level release: $(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["verdict"])' "build/signoff/$level.release/report.json")"
 done
 if [ "${#failures[@]}" -gt 0 ]; then
     echo "signoff: failed: ${failures[*]}"
