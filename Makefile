@@ -316,11 +316,13 @@ check-bump-sources-bad: build/fernleaf_pol/final.def scripts/bump_sources.py
 	if [ $$status -eq 0 ]; then echo "the check passed a moved feed point"; exit 1; fi; \
 	echo "moved feed point: refused"
 
-# layout pictures for the documents, drawn by the open layout viewer from the final DEF of each level
-pictures: $(foreach level,$(LEVELS),build/$(level)/final.def)
+# layout pictures for the documents, drawn by the open layout viewer from the final DEF of each level and revision
+pictures: $(foreach level,$(LEVELS),build/$(level)/final.def $(B0)/$(level)/final.def)
 	for level in $(LEVELS); do \
 	    LEVEL=$$level BUILD=build/$$level PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen \
 	        openroad -exit -no_init -no_splash flow/picture.tcl 2>&1 | tee build/$$level/logs/picture_final.log; \
+	    LEVEL=$$level BUILD=$(B0)/$$level PICTURE_STAGE=final PICTURE_SUFFIX=_b0 BLOCK_BUILD=$(B0) QT_QPA_PLATFORM=offscreen \
+	        openroad -exit -no_init -no_splash flow/picture.tcl 2>&1 | tee $(B0)/$$level/logs/picture_final.log; \
 	done
 
 synth-all: $(foreach level,$(LEVELS),build/$(level)/1_synth.v)

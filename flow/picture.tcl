@@ -29,4 +29,5 @@ foreach {control visible} {
 }
 file mkdir doc/images
 set name [expr {$stage eq "5_place" ? "place" : $stage}]
-save_image -width $picture_width {*}$options doc/images/${level}_${name}.png
+set suffix [expr {[info exists ::env(PICTURE_SUFFIX)] ? $::env(PICTURE_SUFFIX) : ""}]
+save_image -width $picture_width {*}$options doc/images/${level}_${name}${suffix}.png
