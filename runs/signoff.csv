@@ -1,35 +1,35 @@
 name,figure,value
 fernleaf_pol,bench_latency_cycles,17
 fernleaf_pol,bench_throughput_pct,100
-fernleaf_pol,cell_area_um2,1188.68
+fernleaf_pol,cell_area_um2,1128.43
 fernleaf_pol,core_area_um2,75830.8
 fernleaf_pol,die_area_um2,77460.7
 fernleaf_pol,excepted_endpoints,340
 fernleaf_pol,exceptions,9
-fernleaf_pol,hold_slack_ns,0.009202
+fernleaf_pol,hold_slack_ns,0.003911
 fernleaf_pol,max_delays_ns,5.909
 fernleaf_pol,period_ns,0.909
-fernleaf_pol,power_mw,112.333
-fernleaf_pol,setup_slack_ns,0.118691
+fernleaf_pol,power_mw,112.202
+fernleaf_pol,setup_slack_ns,0.115209
 fernleaf_pol,synth_cells,3160
 fernleaf_pol,timed_endpoints,7248
-fernleaf_pol,wire_length_um,219981
+fernleaf_pol,wire_length_um,219753
 fernleaf_pol_b0,bench_latency_cycles,17
 fernleaf_pol_b0,bench_throughput_pct,100
-fernleaf_pol_b0,cell_area_um2,1197.57
+fernleaf_pol_b0,cell_area_um2,1137.6
 fernleaf_pol_b0,core_area_um2,75830.8
 fernleaf_pol_b0,die_area_um2,77460.7
-fernleaf_pol_b0,eco_instances_pct,1.19851
+fernleaf_pol_b0,eco_instances_pct,1.37257
 fernleaf_pol_b0,excepted_endpoints,340
 fernleaf_pol_b0,exceptions,9
-fernleaf_pol_b0,hold_slack_ns,0.008435
+fernleaf_pol_b0,hold_slack_ns,0.007491
 fernleaf_pol_b0,max_delays_ns,5.909
 fernleaf_pol_b0,period_ns,0.909
-fernleaf_pol_b0,power_mw,112.474
-fernleaf_pol_b0,setup_slack_ns,0.12339
+fernleaf_pol_b0,power_mw,112.347
+fernleaf_pol_b0,setup_slack_ns,0.115205
 fernleaf_pol_b0,synth_cells,3160
 fernleaf_pol_b0,timed_endpoints,7248
-fernleaf_pol_b0,wire_length_um,220124
+fernleaf_pol_b0,wire_length_um,219895
 fp_packer,bench_latency_cycles,17
 fp_packer,bench_throughput_pct,100
 fp_packer,cell_area_um2,1823.14
