@@ -7,8 +7,9 @@ stage to the north and the fabric header builder to the south. What the block do
 Fernleaf-POL interface and its structure in the Fernleaf-POL specification.
 
 The A0 figures below come from the whole sign-off runs recorded in the run record *Sign-off at every level*, with
-the figures of commits ``f46673f`` (policer), ``ed40158`` (packer) and ``dcfde32`` (top). The B0 figures come
-from the runs of the run record *B0 ECO*, commit ``0b32312``. Pins, outlines and obstructions were read from the
+the figures of commits ``f46673f`` (policer) and ``ed40158`` (packer), whose layouts are unchanged since, and
+the top's and every B0 figure from the whole runs of commit ``28a184d``, recorded in the run record *Closure of
+A0 and B0*. Pins, outlines and obstructions were read from the
 final DEF and the abstract LEF of each level, which those runs signed off. Power, static drop and every slack that
 involves the memories rest on the kit's single-corner SRAM model and are estimates.
 
@@ -178,22 +179,22 @@ mean arrival.
    * - ``clk``
      - north, M5, x = 316.764 um
      - 519
-     - 446.0 ps
-     - 320.0 ps
-     - 247.0 ps
+     - 442.4 ps
+     - 317.2 ps
+     - 244.6 ps
    * - ``pclk``
      - west, M4, y = 15.996 um
      - 82
-     - 128.1 ps
-     - 87.7 ps
-     - 65.5 ps
+     - 127.6 ps
+     - 87.2 ps
+     - 65.0 ps
 
-These are sign-off's own figures (its extraction, both modes alike) from the top's A0 run of commit ``dcfde32``.
-The B0 run of commit ``0b32312`` gives the same ``clk`` figures and 128.2 ps and 65.5 ps for ``pclk``. At every
-corner and in both revisions, the port registers of ``clk`` lie within 15.7 ps of their mean and those of
-``pclk`` within 3.9 ps. The flow's final-stage report of the same A0 layout, with the flow's own extraction and
-over all of the top's ``clk`` registers, gives a mean of 433.6 ps at SS (419.9 to 456.2 ps) and 237.9 ps at FF
-(226.9 to 254.5 ps).
+These are sign-off's own figures (its extraction, both modes alike) from the top's A0 run of commit ``28a184d``.
+The B0 run of the same commit gives the same ``clk`` figures and 127.7 ps, 87.2 ps and 65.0 ps for ``pclk``. At
+every corner and in both revisions, the port registers of ``clk`` lie within 15.2 ps of their mean and those of
+``pclk`` within 3.5 ps. The flow's final-stage report of the same A0 layout, with the flow's own extraction and
+over all of the top's ``clk`` registers, gives a mean of 429.5 ps at SS (420.1 to 445.9 ps) and 235.4 ps at FF
+(227.2 to 248.5 ps).
 
 Every input of the block, clocks included, was timed with a ``BUFx2_ASAP7_75t_R`` driving it. Clock paths inside
 the block are held to 100 ps of transition.
@@ -205,8 +206,8 @@ The budgets are the constraints of the top, constraints/fernleaf_pol.sdc, read i
 file. Each budget counts from the mean arrival of its clock at the block's port registers, the reference that
 sign-off uses for port budgets (``signoff help timing``). In terms of the edge at the block's pin, a budget
 therefore moves by the insertion delay of the corner. An input with 410 ps outside the block must arrive within
-856 ps of the ``clk`` edge at the pin at SS and 657 ps at FF, and with a minimum delay of 0 it must not change
-before 446 ps (SS) or 247 ps (FF) after that edge.
+852 ps of the ``clk`` edge at the pin at SS and 655 ps at FF, and with a minimum delay of 0 it must not change
+before 442 ps (SS) or 245 ps (FF) after that edge.
 
 .. list-table::
    :header-rows: 1
@@ -394,13 +395,13 @@ sign-off's static drop at each level and are estimates.
    * - ``fernleaf_pol``
      - 2.5%
      - 2.259%
-     - 1.853%
-     - 2.262%
+     - 1.852%
+     - 2.261%
      - 1.854%
 
 The drops of the top and a partition add. On ``VDD``, the worse rail, they come to 2.58% in both revisions,
-against the 3% per rail of the Fernleaf-POL specification, section Power. The power behind them is 112.3 mW for
-the block in A0 and 112.5 mW in B0, at TT on the testbench's workload, with 25.12 mW for each policer and 5.32 mW
+against the 3% per rail of the Fernleaf-POL specification, section Power. The power behind them is 112.2 mW for
+the block in A0 and 112.3 mW in B0, at TT on the testbench's workload, with 25.12 mW for each policer and 5.32 mW
 for the packer. Each of the 32 SRAMs is counted at 2.0 mW.
 
 Blockages and keep-outs
@@ -479,16 +480,16 @@ clock tree locked. The two revisions share their abstracts (the LEF files are id
      - 100 ps
    * - cells added (policer, packer, top)
      - none
-     - 565, 192 and 119, that is 1.85%, 1.88% and 1.20% of the placed cells
+     - 565, 192 and 125, that is 1.85%, 1.88% and 1.37% of the placed cells (sign-off's count)
    * - setup slack at SS, ``func``
-     - +50.5, +127.8, +118.7 ps
-     - +50.5, +127.8, +123.4 ps
+     - +50.5, +127.8, +115.2 ps
+     - +50.5, +127.8, +115.2 ps
    * - hold slack at FF
-     - +4.1, +6.9, +9.2 ps
-     - +6.7, +4.4, +8.4 ps
+     - +4.1, +6.9, +3.9 ps
+     - +6.7, +4.4, +7.5 ps
    * - power of the block
+     - 112.2 mW
      - 112.3 mW
-     - 112.5 mW
    * - pins, outline, clock tree, placement of A0 cells
      - as signed off
      - unchanged, checked by sign-off's frozen check
