@@ -122,6 +122,17 @@ Runs
        bridge must wait for the synchronized acknowledge to fall before its next request
      - S2
 
+The reset runs start from a random state. In sign-off's bench, ``test=reset`` and ``test=preset`` draw every
+register and memory of the design from their seed (6 and 7) with the simulator's random reset values, and the
+other runs start from zeros. ``make bench-reset`` runs ``test=reset`` at seeds 6, 16 and 26 and ``test=preset``
+at seeds 7, 17 and 27, where one seed draws both the stimulus and a two-state start value for every register and
+memory of ``fernleaf_pol``. Each run prints its seed in its first line (``test reset seed 6 clk 909 ps``), then
+the count of set and unknown bits among the 313 output bits before the first ``clk`` edge with a hash, so that
+two seeds can be seen to start differently, and passes on BENCH PASS as before. ``make bench-reset-bad`` removes
+the reset of the TICK register in a copy of the RTL. The runs catch it from random starts at seeds 6, 16 and 26,
+and ``test=reset`` at seed 6 passes from a zero start, which equals the reset value. At seed 7 the random start
+misses this fault, since it draws the reset value for TICK.
+
 R6, R8, R11, R12, R13 and R14 are covered by the flow and sign-off, not by the testbench. The ten runs take
 about 10 s together in the simulator that sign-off uses. All but ``test=handshake`` run ``clk`` at 0.909 ns.
 One mutant is known to change no output: reading all four banks of a pipe at once, where only the bank that
@@ -149,8 +160,10 @@ Weaknesses
   anyway; a command started on a high ``cfg_req`` rather than on its rise, which repeats an idempotent
   register access whose second answer comes while the master is idle; and one class-table entry's clock gate
   clocked on the other edge, which zero-delay simulation cannot tell apart.
-- Sign-off's coverage check reads 100% of lines and branches at each partition and 99.3% of lines and 98.7%
+- Sign-off's coverage check reads 100% of lines and branches at each partition and 99.7% of lines and 99.1%
   of branches at the top, against 90%.
+- Only the two reset runs start from random contents. The others start from zeros, which every reset value
+  in the design equals, so they show no missing reset.
 
 Checks of the final layouts
 ---------------------------
