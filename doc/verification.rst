@@ -162,8 +162,8 @@ Weaknesses
   clocked on the other edge, which zero-delay simulation cannot tell apart.
 - Sign-off's coverage check reads 100% of lines and branches at each partition and 99.7% of lines and 99.1%
   of branches at the top, against 90%.
-- Only the two reset runs start from random contents. The others start from zeros, which every reset value
-  in the design equals, so they show no missing reset.
+- Only the two reset runs start from random contents. The others start from zeros, so a missing reset whose
+  value is 0 shows only in those two runs.
 
 Checks of the final layouts
 ---------------------------
