@@ -10,22 +10,26 @@ with four hardened policer partitions, each with eight 128x64 1R1W SRAMs, and on
 
 ## Release 1.0
 
-Release 1.0 is @RELEASE_COMMIT@. It contains the frozen RTL, both revisions of every level routed to GDS and
+Release 1.0 is commit `3154924`. It contains the frozen RTL, both revisions of every level routed to GDS and
 signed off (A0, and B0, the late change's hold and transition ECO on A0), the scripts that rebuild them from a
 clean checkout (`make release`), the hand-off views that `make handoff` writes, and the integration notes.
-@RELEASE_RUN@
+`make release THREADS=4` on a clean clone of that commit gave SIGNOFF PASS at all six runs (three levels in
+each revision), the record compared, passed every own check and faulty case, wrote the hand-off views, and
+passed sign-off's release bars at all six, in 114 minutes (runs/2026-12-26-release-1.0.rst). The commits after
+it change only documents and run records.
 
 ## Status
 
 Closed: every level of both revisions gives SIGNOFF PASS in a whole sign-off run in both modes, `func` and
 `shift`, at SS, TT and FF, with the outline at RTL freeze as a goal, and every own check and faulty case
 passes. The runs of commit `28a184d`, recorded in runs/signoff.csv by commit `3154924`, give the figures
-below (runs/2026-12-26-closure.rst), and @RELEASE_SENTENCE@ Nothing stands in signoff/pending.
+below (runs/2026-12-26-closure.rst), and the release run of commit `3154924` repeated every one of them.
+Nothing stands in signoff/pending.
 
 Open, and known weaknesses (doc/verification.rst lists them in full):
 
-- Thin margins: hold at FF is +3.9 ps at the top in A0 (+7.5 ps in B0) and +4.1 ps in the policer, against the
-  5 ps that the flow repairs to; the top's static drop is 2.26% against its 2.5%.
+- Thin margins: hold at FF is +3.9 ps at the top in A0 (+7.5 ps in B0) and +4.1 ps in the policer, under the
+  5 ps that the flow repairs to, and the top's static drop is 2.26% against its 2.5%.
 - The B0 configurations name 10 ps of hold uncertainty, but sign-off judges the first matching entry, the
   limits' 5 ps, so `make check-b0-constraints` holds B0's figure instead.
 - Setup across the partition boundaries is +114.7 ps at SS, against +126.4 ps before the top's clock tree was
@@ -47,7 +51,7 @@ These are the sign-off goals on die area at each level.
 | latency | fixed, at most 20 cycles | 17, every descriptor | bench `test=workload`, `make check-workload` |
 | setup slack at SS, `func` | met | policer +50.5 ps, packer +127.8 ps, top +115.2 ps | sign-off |
 | hold slack at FF, both modes | met | policer +4.1 ps, packer +6.9 ps, top +3.9 ps | sign-off |
-| clock slew, every tree pin, each corner and mode | at most 100 ps | @SLEW@ | `make clock-slew-all` |
+| clock slew, every tree pin, each corner and mode | at most 100 ps | policer 76.9 ps, packer 65.5 ps, top 77.4 ps (`pclk`), all at SS | `make clock-slew-all` |
 | skew across partition boundaries, SS and FF | within 40 ps (held to 30 ps) | 21.7 ps at SS (top to `u_pol2`), 15.7 ps at FF | `make boundary-skew` |
 | flat timing across the levels, both modes | met | setup +47.2 ps at SS, hold +4.2 ps at FF; across boundaries +114.7 ps and +31.7 ps | `make flat-timing` |
 | SRAM input hold slack without delay cells | at least 15 ps | 28.8 ps before repair | policer clock tree stage |
@@ -59,7 +63,7 @@ These are the sign-off goals on die area at each level.
 | utilization at placement | policer 53%, packer 58%, within 1 point | 53.2%, 57.9% (routed 54.4%, 61.2%) | `make check-layout-all` |
 | outline | about 5:1 | 634.7 x 122.0 um (5.20:1) | `make check-layout-all` |
 | channels between partitions | at most 12 um | 10.15 to 10.26 um, bands 10.8 and 11.9 um | `make check-layout-all` |
-| SLVT share | at most 25% of cells | @SLVT@ | `make check-layout-all` |
+| SLVT share | at most 25% of cells | policer 6.0%, packer 0.4%, top 8.1%, chip 5.8% | `make check-layout-all` |
 | hold buffers, counted from the repair's lists | under 10% of cell area | policer 1.3%, packer 2.2%, top 5.1%, chip 1.6% | `make check-layout-all` |
 | cells at first synthesis | estimates 24,000 / 18,000 / 8,000 | 24,489 / 8,245 / 3,165 | runs/2026-12-25-trial.rst |
 | B0: hold uncertainty 10 ps, transition 100 ps | SIGNOFF PASS, at most 3% of instances | PASS at all three levels; 1.85%, 1.88%, 1.37%; hold at FF +6.7, +4.4, +7.5 ps | sign-off, `make check-b0-constraints` |
