@@ -9,7 +9,32 @@ SHELL := bash
 LEVELS := fp_policer fp_packer fernleaf_pol
 PARTITIONS := fp_policer fp_packer
 LEVEL ?= fp_policer
-BUILD = build/$(LEVEL)
+
+# The speed grade: empty for 1.1 GHz, whose layouts lie in build, or GRADE=1200 for 1.2 GHz, whose layouts lie
+# in build/1200. Each grade's constraints name it (constraints/LEVEL_1200*.sdc) and source the level's shared
+# constraints, and its sign-off configurations end in _1200.
+GRADE ?=
+ifeq ($(GRADE),)
+ROOT := build
+GS :=
+else ifeq ($(GRADE),1200)
+ROOT := build/1200
+GS := _1200
+else
+$(error GRADE is empty or 1200, not $(GRADE))
+endif
+export GRADE
+BUILD = $(ROOT)/$(LEVEL)
+# the constraint files that every stage of a level reads, the grade's own file first
+SDC_COMMON := constraints/fp_grade.sdc
+$(foreach level,fp_policer fp_packer fernleaf_pol,$(eval SDC_SOURCES_$(level) := constraints/$(level)$(GS).sdc \
+    constraints/$(level).sdc $(SDC_COMMON)))
+# the settings of each level, and those in which the grade differs
+$(foreach level,fp_policer fp_packer fernleaf_pol,$(eval SETTINGS_$(level) := flow/settings/$(level).tcl \
+    $(if $(GS),flow/settings/$(level)$(GS).tcl)))
+# the grade's constraints and, at the top, its partitions' views for every layout session
+$(foreach level,fp_policer fp_packer fernleaf_pol,$(eval GRADE_ENV_$(level) := SDC=constraints/$(level)$(GS).sdc \
+    SDC_SUFFIX=$(GS) BLOCK_BUILD=$(ROOT)))
 
 export THREADS
 
@@ -27,7 +52,7 @@ RTL_fp_packer := $(sort $(wildcard rtl/fp_packer*.sv)) rtl/fp_clock_gate.sv
 RTL_fernleaf_pol := rtl/fernleaf_pol.sv $(sort $(wildcard rtl/fp_top_*.sv)) rtl/fp_sync.sv rtl/fp_clock_gate.sv \
     rtl/fp_policer.sv rtl/fp_packer.sv
 BLACKBOXES_fernleaf_pol := fp_policer fp_packer
-VIEWS_fernleaf_pol := build/fp_policer/1_synth.lib build/fp_packer/1_synth.lib
+VIEWS_fernleaf_pol := $(ROOT)/fp_policer/1_synth.lib $(ROOT)/fp_packer/1_synth.lib
 RESETS_fp_policer := rst_n
 RESETS_fp_packer := rst_n
 RESETS_fernleaf_pol := rst_n presetn
@@ -50,12 +75,12 @@ BLOCK_VIEW ?= final
 export BLOCK_VIEW
 ifeq ($(BLOCK_VIEW),final)
 # The port registers' latency of each partition sets the delay of its clock pin in the top's tree.
-ABSTRACTS_fernleaf_pol := $(foreach part,$(PARTITIONS),build/fernleaf_pol/blocks/$(part).lef \
-    build/$(part)/final_ss.lib build/$(part)/final_ff.lib build/$(part)/final.gds \
-    build/$(part)/final_ss_ports.tcl build/$(part)/final_ff_ports.tcl)
+ABSTRACTS_fernleaf_pol := $(foreach part,$(PARTITIONS),$(ROOT)/fernleaf_pol/blocks/$(part).lef \
+    $(ROOT)/$(part)/final_ss.lib $(ROOT)/$(part)/final_ff.lib $(ROOT)/$(part)/final.gds \
+    $(ROOT)/$(part)/final_ss_ports.tcl $(ROOT)/$(part)/final_ff_ports.tcl)
 else
-ABSTRACTS_fernleaf_pol := $(foreach part,$(PARTITIONS),build/$(part)/$(part).lef build/$(part)/$(part)_place_ss.lib \
-    build/$(part)/$(part)_place_ff.lib)
+ABSTRACTS_fernleaf_pol := $(foreach part,$(PARTITIONS),$(ROOT)/$(part)/$(part).lef $(ROOT)/$(part)/$(part)_place_ss.lib \
+    $(ROOT)/$(part)/$(part)_place_ff.lib)
 endif
 
 SDC_MODES := flow func shift
@@ -73,126 +98,126 @@ endef
 check_log = if grep -E -n '$(LOG_FAILURES)' $(1); then echo "$(1): constraint warnings above"; exit 1; fi
 
 define level_rules
-build/$(1)/.synth.sha: $$(RTL_$(1)) $$(VIEWS_$(1)) tools/synth.tcl constraints/$(1).sdc /opt/signoff/sdc.tcl FORCE
+$(ROOT)/$(1)/.synth.sha: $$(RTL_$(1)) $$(VIEWS_$(1)) tools/synth.tcl $$(SDC_SOURCES_$(1)) /opt/signoff/sdc.tcl FORCE
 	$$(call write_stamp,'$$(TOOL_VERSIONS)' '$$(RTL_$(1))' '$$(BLACKBOXES_$(1))' '$$(RESETS_$(1))')
 
-build/$(1)/1_synth.v: build/$(1)/.synth.sha
-	@mkdir -p build/$(1)/logs
-	LEVEL=$(1) BUILD=build/$(1) SYNTH_FILES='$$(RTL_$(1))' SYNTH_BLACKBOXES='$$(BLACKBOXES_$(1))' \
-	    SYNTH_RESETS='$$(RESETS_$(1))' SYNTH_SDC=constraints/$(1).sdc SYNTH_VIEWS='$$(VIEWS_$(1))' \
-	    $$(SYNTH_RUN) 2>&1 | tee build/$(1)/logs/1_synth.log
-	@$$(call check_log,build/$(1)/logs/1_synth.log)
+$(ROOT)/$(1)/1_synth.v: $(ROOT)/$(1)/.synth.sha
+	@mkdir -p $(ROOT)/$(1)/logs
+	LEVEL=$(1) BUILD=$(ROOT)/$(1) $(GRADE_ENV_$(1)) SYNTH_FILES='$$(RTL_$(1))' SYNTH_BLACKBOXES='$$(BLACKBOXES_$(1))' \
+	    SYNTH_RESETS='$$(RESETS_$(1))' SYNTH_SDC=constraints/$(1)$(GS).sdc SYNTH_VIEWS='$$(VIEWS_$(1))' \
+	    $$(SYNTH_RUN) 2>&1 | tee $(ROOT)/$(1)/logs/1_synth.log
+	@$$(call check_log,$(ROOT)/$(1)/logs/1_synth.log)
 
-build/$(1)/.synth_view.sha: build/$(1)/1_synth.v scripts/synth_view.tcl constraints/$(1).sdc $(FLOW_COMMON) FORCE
+$(ROOT)/$(1)/.synth_view.sha: $(ROOT)/$(1)/1_synth.v scripts/synth_view.tcl $$(SDC_SOURCES_$(1)) $(FLOW_COMMON) FORCE
 	$$(call write_stamp,'$$(TOOL_VERSIONS)')
 
-build/$(1)/1_synth.lib: build/$(1)/.synth_view.sha
-	LEVEL=$(1) BUILD=build/$(1) $$(PNR_RUN) scripts/synth_view.tcl 2>&1 | tee build/$(1)/logs/1_synth_view.log
-	@$$(call check_log,build/$(1)/logs/1_synth_view.log)
+$(ROOT)/$(1)/1_synth.lib: $(ROOT)/$(1)/.synth_view.sha
+	LEVEL=$(1) BUILD=$(ROOT)/$(1) $(GRADE_ENV_$(1)) $$(PNR_RUN) scripts/synth_view.tcl 2>&1 | tee $(ROOT)/$(1)/logs/1_synth_view.log
+	@$$(call check_log,$(ROOT)/$(1)/logs/1_synth_view.log)
 
-build/$(1)/.constraints.sha: build/$(1)/1_synth.v $$(VIEWS_$(1)) scripts/check_constraints.tcl $(FLOW_COMMON) \
-    constraints/$(1).sdc $$(foreach mode,func shift,constraints/$(1)_$$(mode).sdc) FORCE
+$(ROOT)/$(1)/.constraints.sha: $(ROOT)/$(1)/1_synth.v $$(VIEWS_$(1)) scripts/check_constraints.tcl $(FLOW_COMMON) \
+    $$(SDC_SOURCES_$(1)) $$(foreach mode,func shift,constraints/$(1)$(GS)_$$(mode).sdc) FORCE
 	$$(call write_stamp,'$$(TOOL_VERSIONS)')
 
-build/$(1)/reports/synth_sta.rpt: build/$(1)/.constraints.sha
-	@mkdir -p build/$(1)/logs build/$(1)/reports
+$(ROOT)/$(1)/reports/synth_sta.rpt: $(ROOT)/$(1)/.constraints.sha
+	@mkdir -p $(ROOT)/$(1)/logs $(ROOT)/$(1)/reports
 	for mode in $(SDC_MODES); do \
-	    LEVEL=$(1) BUILD=build/$(1) SDC_MODE=$$$$mode VIEWS='$$(VIEWS_$(1))' UNSTITCHED='$$(UNSTITCHED_$(1))' \
-	        $$(PNR_RUN) scripts/check_constraints.tcl 2>&1 | tee build/$(1)/logs/1_synth_sta_$$$$mode.log; \
-	    $$(call check_log,build/$(1)/logs/1_synth_sta_$$$$mode.log); \
+	    LEVEL=$(1) BUILD=$(ROOT)/$(1) $(GRADE_ENV_$(1)) SDC_MODE=$$$$mode VIEWS='$$(VIEWS_$(1))' UNSTITCHED='$$(UNSTITCHED_$(1))' \
+	        $$(PNR_RUN) scripts/check_constraints.tcl 2>&1 | tee $(ROOT)/$(1)/logs/1_synth_sta_$$$$mode.log; \
+	    $$(call check_log,$(ROOT)/$(1)/logs/1_synth_sta_$$$$mode.log); \
 	done
-	for mode in $(SDC_MODES); do echo "$$$$mode: $$$$(head -2 build/$(1)/reports/synth_sta_$$$$mode.rpt | tr '\n' ' ')"; done > $$@
+	for mode in $(SDC_MODES); do echo "$$$$mode: $$$$(head -2 $(ROOT)/$(1)/reports/synth_sta_$$$$mode.rpt | tr '\n' ' ')"; done > $$@
 
-build/$(1)/.floorplan.sha: build/$(1)/1_synth.v $(FLOW_COMMON) $$(FLOW_floorplan) flow/settings/$(1).tcl \
+$(ROOT)/$(1)/.floorplan.sha: $(ROOT)/$(1)/1_synth.v $(FLOW_COMMON) $$(FLOW_floorplan) $$(SETTINGS_$(1)) \
     $$(ABSTRACTS_$(1)) FORCE
 	$$(call write_stamp,'$$(TOOL_VERSIONS)')
 
-build/$(1)/2_floorplan.odb: build/$(1)/.floorplan.sha
-	LEVEL=$(1) BUILD=build/$(1) $$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee build/$(1)/logs/2_floorplan.log
-	@$$(call check_log,build/$(1)/logs/2_floorplan.log)
+$(ROOT)/$(1)/2_floorplan.odb: $(ROOT)/$(1)/.floorplan.sha
+	LEVEL=$(1) BUILD=$(ROOT)/$(1) $(GRADE_ENV_$(1)) $$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(ROOT)/$(1)/logs/2_floorplan.log
+	@$$(call check_log,$(ROOT)/$(1)/logs/2_floorplan.log)
 
-build/$(1)/.pdn.sha: build/$(1)/2_floorplan.odb $(FLOW_COMMON) $$(FLOW_pdn) flow/settings/$(1).tcl FORCE
+$(ROOT)/$(1)/.pdn.sha: $(ROOT)/$(1)/2_floorplan.odb $(FLOW_COMMON) $$(FLOW_pdn) $$(SETTINGS_$(1)) FORCE
 	$$(call write_stamp,'$$(TOOL_VERSIONS)')
 
-build/$(1)/3_pdn.odb: build/$(1)/.pdn.sha
-	LEVEL=$(1) BUILD=build/$(1) $$(PNR_RUN) flow/pdn.tcl 2>&1 | tee build/$(1)/logs/3_pdn.log
-	@$$(call check_log,build/$(1)/logs/3_pdn.log)
+$(ROOT)/$(1)/3_pdn.odb: $(ROOT)/$(1)/.pdn.sha
+	LEVEL=$(1) BUILD=$(ROOT)/$(1) $(GRADE_ENV_$(1)) $$(PNR_RUN) flow/pdn.tcl 2>&1 | tee $(ROOT)/$(1)/logs/3_pdn.log
+	@$$(call check_log,$(ROOT)/$(1)/logs/3_pdn.log)
 
-build/$(1)/.gpl.sha: build/$(1)/3_pdn.odb $(FLOW_COMMON) $$(FLOW_gpl) flow/settings/$(1).tcl constraints/$(1).sdc $$(ABSTRACTS_$(1)) FORCE
+$(ROOT)/$(1)/.gpl.sha: $(ROOT)/$(1)/3_pdn.odb $(FLOW_COMMON) $$(FLOW_gpl) $$(SETTINGS_$(1)) $$(SDC_SOURCES_$(1)) $$(ABSTRACTS_$(1)) FORCE
 	$$(call write_stamp,'$$(TOOL_VERSIONS)')
 
-build/$(1)/4_gpl.odb: build/$(1)/.gpl.sha
-	LEVEL=$(1) BUILD=build/$(1) $$(PNR_RUN) flow/gpl.tcl 2>&1 | tee build/$(1)/logs/4_gpl.log
-	@$$(call check_log,build/$(1)/logs/4_gpl.log)
+$(ROOT)/$(1)/4_gpl.odb: $(ROOT)/$(1)/.gpl.sha
+	LEVEL=$(1) BUILD=$(ROOT)/$(1) $(GRADE_ENV_$(1)) $$(PNR_RUN) flow/gpl.tcl 2>&1 | tee $(ROOT)/$(1)/logs/4_gpl.log
+	@$$(call check_log,$(ROOT)/$(1)/logs/4_gpl.log)
 
-build/$(1)/.place.sha: build/$(1)/4_gpl.odb $(FLOW_COMMON) $$(FLOW_place) flow/settings/$(1).tcl constraints/$(1).sdc $$(ABSTRACTS_$(1)) FORCE
+$(ROOT)/$(1)/.place.sha: $(ROOT)/$(1)/4_gpl.odb $(FLOW_COMMON) $$(FLOW_place) $$(SETTINGS_$(1)) $$(SDC_SOURCES_$(1)) $$(ABSTRACTS_$(1)) FORCE
 	$$(call write_stamp,'$$(TOOL_VERSIONS)')
 
-build/$(1)/5_place.odb: build/$(1)/.place.sha
-	LEVEL=$(1) BUILD=build/$(1) $$(PNR_RUN) flow/place.tcl 2>&1 | tee build/$(1)/logs/5_place.log
-	@$$(call check_log,build/$(1)/logs/5_place.log)
+$(ROOT)/$(1)/5_place.odb: $(ROOT)/$(1)/.place.sha
+	LEVEL=$(1) BUILD=$(ROOT)/$(1) $(GRADE_ENV_$(1)) $$(PNR_RUN) flow/place.tcl 2>&1 | tee $(ROOT)/$(1)/logs/5_place.log
+	@$$(call check_log,$(ROOT)/$(1)/logs/5_place.log)
 
-build/$(1)/$(1).lef build/$(1)/$(1)_place_ss.lib: build/$(1)/5_place.odb
+$(ROOT)/$(1)/$(1).lef $(ROOT)/$(1)/$(1)_place_ss.lib: $(ROOT)/$(1)/5_place.odb
 	@test -f $$@ || { echo "$$@ was not written by the placement of $(1)"; exit 1; }
 
-build/$(1)/$(1)_place_tt.lib: build/$(1)/5_place.odb flow/views.tcl
-	LEVEL=$(1) BUILD=build/$(1) CORNER=TT $$(PNR_RUN) flow/views.tcl 2>&1 | tee build/$(1)/logs/views_tt.log
+$(ROOT)/$(1)/$(1)_place_tt.lib: $(ROOT)/$(1)/5_place.odb flow/views.tcl
+	LEVEL=$(1) BUILD=$(ROOT)/$(1) $(GRADE_ENV_$(1)) CORNER=TT $$(PNR_RUN) flow/views.tcl 2>&1 | tee $(ROOT)/$(1)/logs/views_tt.log
 
-build/$(1)/$(1)_place_ff.lib: build/$(1)/5_place.odb flow/views.tcl
-	LEVEL=$(1) BUILD=build/$(1) CORNER=FF $$(PNR_RUN) flow/views.tcl 2>&1 | tee build/$(1)/logs/views_ff.log
+$(ROOT)/$(1)/$(1)_place_ff.lib: $(ROOT)/$(1)/5_place.odb flow/views.tcl
+	LEVEL=$(1) BUILD=$(ROOT)/$(1) $(GRADE_ENV_$(1)) CORNER=FF $$(PNR_RUN) flow/views.tcl 2>&1 | tee $(ROOT)/$(1)/logs/views_ff.log
 
-build/$(1)/.cts.sha: build/$(1)/5_place.odb $(FLOW_COMMON) $$(FLOW_cts) flow/settings/$(1).tcl \
-    constraints/$(1).sdc constraints/$(1)_func.sdc /opt/signoff/sdc.tcl $$(ABSTRACTS_$(1)) FORCE
+$(ROOT)/$(1)/.cts.sha: $(ROOT)/$(1)/5_place.odb $(FLOW_COMMON) $$(FLOW_cts) $$(SETTINGS_$(1)) \
+    $$(SDC_SOURCES_$(1)) constraints/$(1)$(GS)_func.sdc /opt/signoff/sdc.tcl $$(ABSTRACTS_$(1)) FORCE
 	$$(call write_stamp,'$$(TOOL_VERSIONS)')
 
-build/$(1)/6_cts.odb: build/$(1)/.cts.sha
-	LEVEL=$(1) BUILD=build/$(1) $$(PNR_RUN) flow/cts.tcl 2>&1 | tee build/$(1)/logs/6_cts.log
-	@$$(call check_log,build/$(1)/logs/6_cts.log)
+$(ROOT)/$(1)/6_cts.odb: $(ROOT)/$(1)/.cts.sha
+	LEVEL=$(1) BUILD=$(ROOT)/$(1) $(GRADE_ENV_$(1)) $$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(ROOT)/$(1)/logs/6_cts.log
+	@$$(call check_log,$(ROOT)/$(1)/logs/6_cts.log)
 
-build/$(1)/.grt.sha: build/$(1)/6_cts.odb $(FLOW_COMMON) $$(FLOW_grt) flow/settings/$(1).tcl \
-    constraints/$(1).sdc constraints/$(1)_func.sdc $$(ABSTRACTS_$(1)) FORCE
+$(ROOT)/$(1)/.grt.sha: $(ROOT)/$(1)/6_cts.odb $(FLOW_COMMON) $$(FLOW_grt) $$(SETTINGS_$(1)) \
+    $$(SDC_SOURCES_$(1)) constraints/$(1)$(GS)_func.sdc $$(ABSTRACTS_$(1)) FORCE
 	$$(call write_stamp,'$$(TOOL_VERSIONS)')
 
-build/$(1)/7_grt.odb: build/$(1)/.grt.sha
-	LEVEL=$(1) BUILD=build/$(1) $$(PNR_RUN) flow/grt.tcl 2>&1 | tee build/$(1)/logs/7_grt.log
-	@$$(call check_log,build/$(1)/logs/7_grt.log)
+$(ROOT)/$(1)/7_grt.odb: $(ROOT)/$(1)/.grt.sha
+	LEVEL=$(1) BUILD=$(ROOT)/$(1) $(GRADE_ENV_$(1)) $$(PNR_RUN) flow/grt.tcl 2>&1 | tee $(ROOT)/$(1)/logs/7_grt.log
+	@$$(call check_log,$(ROOT)/$(1)/logs/7_grt.log)
 
-build/$(1)/.drt.sha: build/$(1)/7_grt.odb $(FLOW_COMMON) $$(FLOW_drt) flow/settings/$(1).tcl \
-    constraints/$(1).sdc constraints/$(1)_func.sdc $$(ABSTRACTS_$(1)) FORCE
+$(ROOT)/$(1)/.drt.sha: $(ROOT)/$(1)/7_grt.odb $(FLOW_COMMON) $$(FLOW_drt) $$(SETTINGS_$(1)) \
+    $$(SDC_SOURCES_$(1)) constraints/$(1)$(GS)_func.sdc $$(ABSTRACTS_$(1)) FORCE
 	$$(call write_stamp,'$$(TOOL_VERSIONS)')
 
-build/$(1)/8_drt.odb: build/$(1)/.drt.sha
-	LEVEL=$(1) BUILD=build/$(1) $$(PNR_RUN) flow/drt.tcl 2>&1 | tee build/$(1)/logs/8_drt.log
-	@$$(call check_log,build/$(1)/logs/8_drt.log)
+$(ROOT)/$(1)/8_drt.odb: $(ROOT)/$(1)/.drt.sha
+	LEVEL=$(1) BUILD=$(ROOT)/$(1) $(GRADE_ENV_$(1)) $$(PNR_RUN) flow/drt.tcl 2>&1 | tee $(ROOT)/$(1)/logs/8_drt.log
+	@$$(call check_log,$(ROOT)/$(1)/logs/8_drt.log)
 
-build/$(1)/.final.sha: build/$(1)/8_drt.odb $(FLOW_COMMON) $$(FLOW_final) flow/settings/$(1).tcl \
-    constraints/$(1).sdc constraints/$(1)_func.sdc $$(ABSTRACTS_$(1)) FORCE
+$(ROOT)/$(1)/.final.sha: $(ROOT)/$(1)/8_drt.odb $(FLOW_COMMON) $$(FLOW_final) $$(SETTINGS_$(1)) \
+    $$(SDC_SOURCES_$(1)) constraints/$(1)$(GS)_func.sdc $$(ABSTRACTS_$(1)) FORCE
 	$$(call write_stamp,'$$(TOOL_VERSIONS)')
 
-build/$(1)/final.odb: build/$(1)/.final.sha
-	LEVEL=$(1) BUILD=build/$(1) $$(PNR_RUN) flow/final.tcl 2>&1 | tee build/$(1)/logs/9_final.log
-	@$$(call check_log,build/$(1)/logs/9_final.log)
+$(ROOT)/$(1)/final.odb: $(ROOT)/$(1)/.final.sha
+	LEVEL=$(1) BUILD=$(ROOT)/$(1) $(GRADE_ENV_$(1)) $$(PNR_RUN) flow/final.tcl 2>&1 | tee $(ROOT)/$(1)/logs/9_final.log
+	@$$(call check_log,$(ROOT)/$(1)/logs/9_final.log)
 
-build/$(1)/final.gds build/$(1)/final.lef build/$(1)/final.spef: build/$(1)/final.odb
+$(ROOT)/$(1)/final.gds $(ROOT)/$(1)/final.lef $(ROOT)/$(1)/final.spef: $(ROOT)/$(1)/final.odb
 	@test -f $$@ || { echo "$$@ was not written by the final stage of $(1)"; exit 1; }
 
-build/$(1)/final_ss.lib: build/$(1)/final.odb build/$(1)/final.spef
-	LEVEL=$(1) BUILD=build/$(1) CORNER=SS $$(PNR_RUN) flow/final.tcl 2>&1 | tee build/$(1)/logs/final_view_ss.log
-	@$$(call check_log,build/$(1)/logs/final_view_ss.log)
+$(ROOT)/$(1)/final_ss.lib: $(ROOT)/$(1)/final.odb $(ROOT)/$(1)/final.spef
+	LEVEL=$(1) BUILD=$(ROOT)/$(1) $(GRADE_ENV_$(1)) CORNER=SS $$(PNR_RUN) flow/final.tcl 2>&1 | tee $(ROOT)/$(1)/logs/final_view_ss.log
+	@$$(call check_log,$(ROOT)/$(1)/logs/final_view_ss.log)
 
-build/$(1)/final_ss_ports.tcl: build/$(1)/final_ss.lib
+$(ROOT)/$(1)/final_ss_ports.tcl: $(ROOT)/$(1)/final_ss.lib
 	@test -f $$@ || { echo "$$@ was not written with $$<"; exit 1; }
 
-build/$(1)/final_ff_ports.tcl: build/$(1)/final_ff.lib
+$(ROOT)/$(1)/final_ff_ports.tcl: $(ROOT)/$(1)/final_ff.lib
 	@test -f $$@ || { echo "$$@ was not written with $$<"; exit 1; }
 
-build/$(1)/final_tt.lib: build/$(1)/final.odb build/$(1)/final.spef
-	LEVEL=$(1) BUILD=build/$(1) CORNER=TT $$(PNR_RUN) flow/final.tcl 2>&1 | tee build/$(1)/logs/final_view_tt.log
-	@$$(call check_log,build/$(1)/logs/final_view_tt.log)
+$(ROOT)/$(1)/final_tt.lib: $(ROOT)/$(1)/final.odb $(ROOT)/$(1)/final.spef
+	LEVEL=$(1) BUILD=$(ROOT)/$(1) $(GRADE_ENV_$(1)) CORNER=TT $$(PNR_RUN) flow/final.tcl 2>&1 | tee $(ROOT)/$(1)/logs/final_view_tt.log
+	@$$(call check_log,$(ROOT)/$(1)/logs/final_view_tt.log)
 
-build/$(1)/final_ff.lib: build/$(1)/final.odb build/$(1)/final.spef
-	LEVEL=$(1) BUILD=build/$(1) CORNER=FF $$(PNR_RUN) flow/final.tcl 2>&1 | tee build/$(1)/logs/final_view_ff.log
-	@$$(call check_log,build/$(1)/logs/final_view_ff.log)
+$(ROOT)/$(1)/final_ff.lib: $(ROOT)/$(1)/final.odb $(ROOT)/$(1)/final.spef
+	LEVEL=$(1) BUILD=$(ROOT)/$(1) $(GRADE_ENV_$(1)) CORNER=FF $$(PNR_RUN) flow/final.tcl 2>&1 | tee $(ROOT)/$(1)/logs/final_view_ff.log
+	@$$(call check_log,$(ROOT)/$(1)/logs/final_view_ff.log)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -209,19 +234,19 @@ build/views/fakeregfile_128x64.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakere
 sram-view: build/views/fakeregfile_128x64.lib
 
 # timing views of the placed partitions at every corner, for the top's early sign-off
-views: $(foreach part,$(PARTITIONS),$(foreach corner,ss tt ff,build/$(part)/$(part)_place_$(corner).lib))
+views: $(foreach part,$(PARTITIONS),$(foreach corner,ss tt ff,$(ROOT)/$(part)/$(part)_place_$(corner).lib))
 
 # the LEF reader names a library after its file, so each routed abstract is copied under its partition's name
-build/fernleaf_pol/blocks/%.lef: build/%/final.lef
+$(ROOT)/fernleaf_pol/blocks/%.lef: $(ROOT)/%/final.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
 # the top routed to GDS, with the partitions' layouts inside
-route-top: build/fernleaf_pol/final.gds build/fernleaf_pol/final.def
+route-top: $(ROOT)/fernleaf_pol/final.gds $(ROOT)/fernleaf_pol/final.def
 
 # the partitions routed to GDS, with their final views at every corner
-route-all: $(foreach part,$(PARTITIONS),build/$(part)/final.gds build/$(part)/final.def)
-final-views: $(foreach part,$(PARTITIONS),$(foreach corner,ss tt ff,build/$(part)/final_$(corner).lib))
+route-all: $(foreach part,$(PARTITIONS),$(ROOT)/$(part)/final.gds $(ROOT)/$(part)/final.def)
+final-views: $(foreach part,$(PARTITIONS),$(foreach corner,ss tt ff,$(ROOT)/$(part)/final_$(corner).lib))
 
 # B0: an ECO on each routed A0 level against the B0 constraints, in build/b0 beside the A0 databases,
 # which stay as they are. The top's ECO reads the partitions' B0 views.
@@ -325,8 +350,8 @@ pictures: $(foreach level,$(LEVELS),build/$(level)/final.def $(B0)/$(level)/fina
 	        openroad -exit -no_init -no_splash flow/picture.tcl 2>&1 | tee $(B0)/$$level/logs/picture_final.log; \
 	done
 
-synth-all: $(foreach level,$(LEVELS),build/$(level)/1_synth.v)
-place-all: $(foreach level,$(LEVELS),build/$(level)/5_place.odb)
+synth-all: $(foreach level,$(LEVELS),$(ROOT)/$(level)/1_synth.v)
+place-all: $(foreach level,$(LEVELS),$(ROOT)/$(level)/5_place.odb)
 
 # equivalence of the last netlist of the CI flow, placed with scan stitched, to the RTL
 # The checker refuses paths through links, so it runs in the real folder behind build.

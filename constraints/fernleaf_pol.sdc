@@ -3,24 +3,25 @@
 if {![info exists sdc_mode]} {
     set sdc_mode flow
 }
+source [file join [file dirname [info script]] fp_grade.sdc]
 
 # clocks
 if {$sdc_mode eq "shift"} {
     set clk_period 10000
     set pclk_period 10000
 } else {
-    set clk_period 909
+    set clk_period $core_period
     set pclk_period 5000
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period $pclk_period [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
-set_clock_uncertainty -hold 5 [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 # drivers, loads and transition limits
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
-set_max_transition 150 [current_design]
+set_max_transition $data_transition [current_design]
 set_max_transition -clock_path 100 [all_clocks]
 
 # derates
@@ -32,9 +33,9 @@ set_timing_derate -late 1.05 -net_delay
 # descriptor and extension-word ports
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 410 [get_ports {desc0_* desc1_*}]
+set_input_delay {*}$outside -max $desc_budget [get_ports {desc0_* desc1_*}]
 set_input_delay {*}$outside -min 0 [get_ports {desc0_* desc1_*}]
-set_output_delay {*}$outside -max 455 [get_ports {ext0_* ext1_*}]
+set_output_delay {*}$outside -max $ext_budget [get_ports {ext0_* ext1_*}]
 set_output_delay {*}$outside -min 0 [get_ports {ext0_* ext1_*}]
 
 # apb ports
@@ -75,7 +76,7 @@ set_output_delay {*}$apb_side -min 0 [get_ports {scan_out[20]}]
 # ties the pin to that clock, so that the bound counts as a constraint on the synchronizer's first stage.
 set_input_delay {*}$outside 0 [get_ports rst_n]
 set_input_delay {*}$apb_side 0 [get_ports presetn]
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # presetn, synchronized in pclk
 set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn]
 # a bounded asynchronous pin has no hold check
@@ -84,9 +85,9 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # apb bridge crossing
 # Address, data and result are held stable from a request or acknowledge until two synchronizer cycles
 # after it has crossed, so only their delay is bounded. One clk period keeps every bit inside those cycles.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # the same bound from pclk to clk
-set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # a bounded crossing between asynchronous clocks has no hold check
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # nor from pclk to clk

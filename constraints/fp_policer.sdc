@@ -3,16 +3,17 @@
 if {![info exists sdc_mode]} {
     set sdc_mode flow
 }
+source [file join [file dirname [info script]] fp_grade.sdc]
 
 # clock
 if {$sdc_mode eq "shift"} {
     set clk_period 10000
 } else {
-    set clk_period 909
+    set clk_period $core_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
-set_clock_uncertainty -hold 5 [get_clocks clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
 
 # drivers, loads and transition limits
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
@@ -22,7 +23,7 @@ if {![info exists sdc_view]} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
 }
 set_load 4 [all_outputs]
-set_max_transition 150 [current_design]
+set_max_transition $data_transition [current_design]
 set_max_transition -clock_path 100 [get_clocks clk]
 
 # derates
@@ -36,8 +37,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # port budgets
 # Every boundary runs from a register in the top to a register in the partition or back. The top spends
-# at most 450 ps of the 909 ps cycle on its side, which leaves the partition 459 ps less setup,
-# uncertainty and skew.
+# at most the partition budget on its side (450 of 909 ps at 1.1 GHz, 412 of 833 ps at 1.2 GHz), which
+# leaves the partition the rest of the cycle less setup, uncertainty and skew.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set data_inputs [get_ports {rst_n cfg_req cfg_write cfg_addr* cfg_wdata* stamp* pipe0_* pipe1_*}]
@@ -47,11 +48,11 @@ set scan_outputs [get_ports scan_out*]
 if {$sdc_mode eq "shift"} {
     set scan_budget 4000
 } else {
-    set scan_budget 450
+    set scan_budget $partition_budget
 }
-set_input_delay {*}$outside -max 450 $data_inputs
+set_input_delay {*}$outside -max $partition_budget $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
-set_output_delay {*}$outside -max 450 $data_outputs
+set_output_delay {*}$outside -max $partition_budget $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
 set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs

@@ -1,7 +1,7 @@
 source flow/platform.tcl
 set level $::env(LEVEL)
 set build $::env(BUILD)
-source flow/settings/$level.tcl
+source_settings $level
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$level.sdc"}]
 file mkdir $build/reports

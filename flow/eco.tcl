@@ -3,7 +3,7 @@ set level $::env(LEVEL)
 set build $::env(BUILD)
 set start $::env(START)
 set sdc $::env(SDC)
-source flow/settings/$level.tcl
+source_settings $level
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 file mkdir $build/reports
 

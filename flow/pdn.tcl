@@ -1,7 +1,7 @@
 source flow/platform.tcl
 set level $::env(LEVEL)
 set build $::env(BUILD)
-source flow/settings/$level.tcl
+source_settings $level
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 read_db $build/2_floorplan.odb

@@ -1,7 +1,7 @@
 source flow/platform.tcl
 set level $::env(LEVEL)
 set build $::env(BUILD)
-source flow/settings/$level.tcl
+source_settings $level
 set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "5_place"}]
 
 read_lef $tech_lef

@@ -89,3 +89,13 @@ proc clock_arrival {pin {scene ""}} {
     }
     expr {($early + $late) / 2}
 }
+
+# The speed grade, 1100 for 1.1 GHz unless GRADE names another. A level's settings are those of the 1.1 GHz
+# grade, and another grade's file (flow/settings/LEVEL_GRADE.tcl) then sets what differs, stage by stage.
+set grade [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? $::env(GRADE) : 1100}]
+proc source_settings {level} {
+    uplevel #0 [list source flow/settings/$level.tcl]
+    if {$::grade != 1100} {
+        uplevel #0 [list source flow/settings/${level}_$::grade.tcl]
+    }
+}

@@ -72,7 +72,7 @@ if {$clock_slew > 100} {
 }
 
 set flow_figures [stage_figures $register_pins]
-read_sdc constraints/${level}_func.sdc
+read_sdc constraints/${level}[expr {[info exists ::env(SDC_SUFFIX)] ? $::env(SDC_SUFFIX) : ""}]_func.sdc
 set func_figures [stage_figures $register_pins]
 foreach {mode figures} [list flow $flow_figures func $func_figures] {
     foreach check {setup_SS hold_SS hold_FF} {

@@ -1,7 +1,7 @@
 source flow/platform.tcl
 set level $::env(LEVEL)
 set build $::env(BUILD)
-source flow/settings/$level.tcl
+source_settings $level
 set corner $::env(CORNER)
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
@@ -11,7 +11,7 @@ read_db $build/5_place.odb
 
 # no driver on the clock pin, which would enter every arc
 set sdc_view 1
-read_sdc constraints/$level.sdc
+read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$level.sdc"}]
 source $rc_script
 
 set name ${level}_place_[string tolower $corner]

@@ -2,6 +2,7 @@ source flow/platform.tcl
 set level $::env(LEVEL)
 set build $::env(BUILD)
 set mode $::env(SDC_MODE)
+set sdc_suffix [expr {[info exists ::env(SDC_SUFFIX)] ? $::env(SDC_SUFFIX) : ""}]
 set reports $build/reports
 file mkdir $reports
 
@@ -13,9 +14,9 @@ read_verilog $build/1_synth.v
 link_design $level
 
 if {$mode eq "flow"} {
-    read_sdc constraints/$level.sdc
+    read_sdc constraints/${level}${sdc_suffix}.sdc
 } else {
-    read_sdc constraints/${level}_$mode.sdc
+    read_sdc constraints/${level}${sdc_suffix}_$mode.sdc
 }
 
 # gaps in the constraints

@@ -33,7 +33,7 @@ foreach file [list flow/platform.tcl flow/settings/$level.tcl signoff/$level.lim
     }
 }
 source flow/platform.tcl
-source flow/settings/$level.tcl
+source_settings $level
 
 # layout views: size, class and pin directions of every master, pin and blockage layers of blocks
 proc read_lef {file} {

@@ -150,7 +150,7 @@ if {$overall} {
 
 # one level
 source flow/platform.tcl
-source flow/settings/$level.tcl
+source_settings $level
 if {![info exists block_sizes]} {
     set block_sizes {}
 }

@@ -2,7 +2,7 @@ source flow/platform.tcl
 set level $::env(LEVEL)
 set build $::env(BUILD)
 set sdc $::env(SDC)
-source flow/settings/$level.tcl
+source_settings $level
 set corner $::env(CORNER)
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
