@@ -42,7 +42,7 @@ export THREADS
 PYTHON_EXE ?= python3
 export PYTHON_EXE
 
-.PHONY: all sram-view views route-top route-all final-views cts grt drt final synth floorplan pdn gpl place early equivalence constraints check-floorplan bump-sources check-bump-sources check-bump-sources-bad pictures b0 handoff synth-all place-all ci-flow ci signoff release clean FORCE
+.PHONY: all sram-view views route-top route-all final-views cts grt drt final synth floorplan pdn gpl place early equivalence constraints check-floorplan bump-sources check-bump-sources check-bump-sources-bad pictures b0 handoff synth-all place-all ci-flow ci signoff release clean check-grade-configs check-grade-configs-bad FORCE
 all: place-all
 
 # sources of each level
@@ -291,14 +291,40 @@ $(B0)/fernleaf_pol/blocks/%.lef: $(B0)/%/final.lef
 b0: $(foreach level,$(LEVELS),$(B0)/$(level)/final.gds $(B0)/$(level)/final.def) \
     $(foreach part,$(PARTITIONS),$(foreach corner,ss tt ff,$(B0)/$(part)/final_$(corner).lib))
 
-# hand-off views of each revision and level: database, GDS, DEF, abstract LEF, Liberty at SS, TT and FF, netlist,
-# parasitics, standalone constraints of each mode and corner and, for B0, the ECO's inputs, with a manifest
-HANDOFF := build/handoff
+# hand-off views of each grade, revision and level: database, GDS, DEF, abstract LEF, Liberty at SS, TT and FF,
+# netlist, parasitics, standalone constraints of each mode and corner and, for B0, the ECO's inputs, with a manifest
+# HANDOFF_GRADES names the grades: 1100 hands off its revisions a0 and b0, and 1200 the 1.2 GHz grade.
+HANDOFF ?= build/handoff
+HANDOFF_GRADES ?= 1100 1200
 HANDOFF_SCRIPTS := scripts/handoff.sh scripts/handoff_view.tcl scripts/handoff_constraints.tcl scripts/port_slacks.tcl \
     scripts/compare_port_slacks.py scripts/export_final_netlist.tcl scripts/check_gds_partitions.py
-handoff: route-all final-views route-top build/fernleaf_pol/final.def b0 \
-    $(foreach part,$(PARTITIONS),build/$(part)/final_tt.lib) $(HANDOFF_SCRIPTS)
-	HANDOFF=$(HANDOFF) B0=$(B0) PNR_RUN='$(PNR_RUN)' LOG_FAILURES='$(LOG_FAILURES)' bash scripts/handoff.sh
+handoff: $(HANDOFF_SCRIPTS)
+ifneq ($(filter 1100,$(HANDOFF_GRADES)),)
+	$(MAKE) --no-print-directory GRADE= route-all final-views route-top build/fernleaf_pol/final.def b0
+endif
+ifneq ($(filter 1200,$(HANDOFF_GRADES)),)
+	$(MAKE) --no-print-directory GRADE=1200 route-all final-views route-top build/1200/fernleaf_pol/final.def
+endif
+	HANDOFF=$(HANDOFF) HANDOFF_GRADES='$(HANDOFF_GRADES)' B0=$(B0) PNR_RUN='$(PNR_RUN)' LOG_FAILURES='$(LOG_FAILURES)' \
+	    bash scripts/handoff.sh
+
+# the 1.2 GHz grade's configurations as their generator writes them, and a copy with one budget changed refused
+GRADE_FAULTS := build/faults/grade_config
+check-grade-configs: scripts/grade_config.py
+	python3 scripts/grade_config.py check
+
+check-grade-configs-bad: scripts/grade_config.py
+	@rm -rf $(GRADE_FAULTS)
+	@mkdir -p $(GRADE_FAULTS)/signoff $(GRADE_FAULTS)/designs
+	cp signoff/*_1200.toml $(GRADE_FAULTS)/signoff/
+	cp designs/*_1200.json $(GRADE_FAULTS)/designs/
+	sed -i 's/^input_ns = \[0.0, 0.412\]/input_ns = [0.0, 0.450]/' $(GRADE_FAULTS)/signoff/fp_packer_1200.toml
+	@! cmp -s signoff/fp_packer_1200.toml $(GRADE_FAULTS)/signoff/fp_packer_1200.toml || { echo "no budget was changed"; exit 1; }
+	status=0; python3 scripts/grade_config.py check $(GRADE_FAULTS) > $(GRADE_FAULTS)/check.log 2>&1 || status=$$?; \
+	cat $(GRADE_FAULTS)/check.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL grade configurations: signoff/fp_packer_1200.toml' $(GRADE_FAULTS)/check.log; then \
+	    echo "the changed budget was not refused"; exit 1; fi; \
+	echo "changed budget: refused"
 
 # one level at a time, LEVEL=fp_policer by default
 synth: $(BUILD)/1_synth.v
@@ -318,37 +344,41 @@ early: $(BUILD)/5_place.def
 	@echo "signoff run signoff/$(LEVEL).toml --early $<"
 
 # the top's supply feed points under the bumps, written into its sign-off configuration
-bump-sources: build/fernleaf_pol/final.def scripts/bump_sources.py
-	python3 scripts/bump_sources.py $< signoff/fernleaf_pol.toml
+BUMP_DEF := $(ROOT)/fernleaf_pol/final.def
+bump-sources: $(BUMP_DEF) scripts/bump_sources.py
+	python3 scripts/bump_sources.py $< signoff/fernleaf_pol$(GS).toml
 
 # the committed feed points must match the final layout
-BUMP_CONFIG ?= signoff/fernleaf_pol.toml
-check-bump-sources: build/fernleaf_pol/final.def scripts/bump_sources.py
-	@mkdir -p build/fernleaf_pol/reports
-	cp $(BUMP_CONFIG) build/fernleaf_pol/reports/bump_sources.toml
-	python3 scripts/bump_sources.py $< build/fernleaf_pol/reports/bump_sources.toml
-	@cmp -s $(BUMP_CONFIG) build/fernleaf_pol/reports/bump_sources.toml || \
+BUMP_CONFIG ?= signoff/fernleaf_pol$(GS).toml
+check-bump-sources: $(BUMP_DEF) scripts/bump_sources.py
+	@mkdir -p $(ROOT)/fernleaf_pol/reports
+	cp $(BUMP_CONFIG) $(ROOT)/fernleaf_pol/reports/bump_sources.toml
+	python3 scripts/bump_sources.py $< $(ROOT)/fernleaf_pol/reports/bump_sources.toml
+	@cmp -s $(BUMP_CONFIG) $(ROOT)/fernleaf_pol/reports/bump_sources.toml || \
 	    { echo "$(BUMP_CONFIG): feed points differ from the final layout, run make bump-sources"; exit 1; }
 
 # a configuration with one feed point moved must be refused
-check-bump-sources-bad: build/fernleaf_pol/final.def scripts/bump_sources.py
-	@mkdir -p build/faults
-	sed '0,/\["M9", [0-9.]*,/s//["M9", 1.000,/' signoff/fernleaf_pol.toml > build/faults/bump_sources.toml
-	@! cmp -s signoff/fernleaf_pol.toml build/faults/bump_sources.toml || { echo "no feed point was moved"; exit 1; }
-	status=0; $(MAKE) --no-print-directory check-bump-sources BUMP_CONFIG=build/faults/bump_sources.toml \
-	    > build/faults/bump_sources.log 2>&1 || status=$$?; \
-	grep -q "feed points differ" build/faults/bump_sources.log || { echo "the moved feed point was not found"; exit 1; }; \
+check-bump-sources-bad: $(BUMP_DEF) scripts/bump_sources.py
+	@mkdir -p $(ROOT)/faults
+	sed '0,/\["M9", [0-9.]*,/s//["M9", 1.000,/' signoff/fernleaf_pol$(GS).toml > $(ROOT)/faults/bump_sources.toml
+	@! cmp -s signoff/fernleaf_pol$(GS).toml $(ROOT)/faults/bump_sources.toml || { echo "no feed point was moved"; exit 1; }
+	status=0; $(MAKE) --no-print-directory check-bump-sources BUMP_CONFIG=$(ROOT)/faults/bump_sources.toml \
+	    > $(ROOT)/faults/bump_sources.log 2>&1 || status=$$?; \
+	grep -q "feed points differ" $(ROOT)/faults/bump_sources.log || { echo "the moved feed point was not found"; exit 1; }; \
 	if [ $$status -eq 0 ]; then echo "the check passed a moved feed point"; exit 1; fi; \
 	echo "moved feed point: refused"
 
-# layout pictures for the documents, drawn by the open layout viewer from the final DEF of each level and revision
+# layout pictures for the documents, drawn by the open layout viewer from the final DEF of each level and revision,
+# A0 and B0 of the 1.1 GHz grade or, with GRADE=1200, the grade's
+picture_session = LEVEL=$(1) BUILD=$(2)/$(1) PICTURE_STAGE=final PICTURE_SUFFIX=$(3) BLOCK_BUILD=$(2) QT_QPA_PLATFORM=offscreen \
+    openroad -exit -no_init -no_splash flow/picture.tcl 2>&1 | tee $(2)/$(1)/logs/picture_final.log
+ifeq ($(GRADE),)
 pictures: $(foreach level,$(LEVELS),build/$(level)/final.def $(B0)/$(level)/final.def)
-	for level in $(LEVELS); do \
-	    LEVEL=$$level BUILD=build/$$level PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen \
-	        openroad -exit -no_init -no_splash flow/picture.tcl 2>&1 | tee build/$$level/logs/picture_final.log; \
-	    LEVEL=$$level BUILD=$(B0)/$$level PICTURE_STAGE=final PICTURE_SUFFIX=_b0 BLOCK_BUILD=$(B0) QT_QPA_PLATFORM=offscreen \
-	        openroad -exit -no_init -no_splash flow/picture.tcl 2>&1 | tee $(B0)/$$level/logs/picture_final.log; \
-	done
+	$(foreach level,$(LEVELS),$(call picture_session,$(level),build,) && $(call picture_session,$(level),$(B0),_b0) && ) true
+else
+pictures: $(foreach level,$(LEVELS),$(ROOT)/$(level)/final.def)
+	$(foreach level,$(LEVELS),$(call picture_session,$(level),$(ROOT),$(GS)) && ) true
+endif
 
 synth-all: $(foreach level,$(LEVELS),$(ROOT)/$(level)/1_synth.v)
 place-all: $(foreach level,$(LEVELS),$(ROOT)/$(level)/5_place.odb)

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# the project's test command: sign-off groups that need no layout (coverage among them), the policer's flow
-# through global placement, equivalence, early sign-off, the floorplan checker, every level routed with the
-# own checks of the final layouts, and the B0 ECO with its frozen cells and the same checks
+# the project's test command: sign-off groups that need no layout (coverage among them), the lock of the
+# 1.2 GHz grade's configurations, the policer's flow through global placement, equivalence, early sign-off,
+# the floorplan checker, every level routed with the own checks of the final layouts, and the B0 ECO with its
+# frozen cells and the same checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -42,6 +43,13 @@ levels="fp_policer fp_packer fernleaf_pol"
 for level in $levels; do
     step "function-$level" signoff run "signoff/$level.toml" -j "$jobs" --only lock,design,bench,coverage --out "build/signoff/$level.function"
 done
+
+# the 1.2 GHz grade: its configurations against the lock and as their generator writes them
+for level in $levels; do
+    step "lock-${level}_1200" signoff run "signoff/${level}_1200.toml" -j "$jobs" --only lock --out "build/signoff/${level}_1200.lock"
+done
+step grade-configs make check-grade-configs
+step grade-configs-bad make check-grade-configs-bad
 
 # the reset runs of the RTL bench from random start states, and a reset fault that they must catch
 step bench-reset make bench-reset

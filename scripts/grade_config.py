@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """The 1.2 GHz grade's sign-off configurations and design descriptions, written from the 1.1 GHz grade's.
 
-usage: grade_config.py write | check
+usage: grade_config.py write | check [FOLDER]
 
 The grade differs from the 1.1 GHz configuration of a level only in what names the grade: its locked limits, its
 design description, its constraint files, the folder of its layouts (build/1200) and of its sign-off runs
@@ -11,9 +11,10 @@ top's bump feed points are the grade's own: scripts/bump_sources.py writes them 
 this script keeps the block that the grade's file already holds.
 
 'write' writes signoff/LEVEL_1200.toml and designs/LEVEL_1200.json; 'check' writes nothing and fails if either
-differs from what 'write' would give.
+differs from what 'write' would give, reading the grade's files under FOLDER (default: the project's root).
 """
 import json
+import os
 import re
 import sys
 
@@ -71,8 +72,9 @@ def design_text(level):
 
 
 def main():
-    if len(sys.argv) != 2 or sys.argv[1] not in ("write", "check"):
+    if len(sys.argv) not in (2, 3) or sys.argv[1] not in ("write", "check") or (sys.argv[1] == "write" and len(sys.argv) == 3):
         sys.exit(__doc__)
+    folder = sys.argv[2] if len(sys.argv) == 3 else "."
     stale = []
     for level in LEVELS:
         outputs = {
@@ -81,7 +83,7 @@ def main():
         }
         for path in outputs:
             try:
-                current = open(path).read()
+                current = open(os.path.join(folder, path)).read()
             except FileNotFoundError:
                 current = None
             wanted = outputs[path] if outputs[path] is not None else config_text(level, current)

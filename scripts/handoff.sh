@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Run by make handoff, which sets HANDOFF, B0, PNR_RUN, PYTHON_EXE, THREADS and LOG_FAILURES.
+# Run by make handoff, which sets HANDOFF, HANDOFF_GRADES, B0, PNR_RUN, PYTHON_EXE, THREADS and LOG_FAILURES.
 set -euo pipefail
 
 levels=(fp_policer fp_packer fernleaf_pol)
@@ -131,19 +131,40 @@ eco_record() {
     } > "$out/README.txt"
 }
 
+# the 1.1 GHz grade in its revisions a0 and b0, and the 1.2 GHz grade as 1200
+revisions=()
+for grade in ${HANDOFF_GRADES:-1100 1200}; do
+    case $grade in
+        1100) revisions+=(a0 b0) ;;
+        1200) revisions+=(1200) ;;
+        *) fail "unknown grade $grade" ;;
+    esac
+done
+
+# layouts, constraint suffix and partition views of a revision
+revision_root() {
+    case $1 in
+        a0) echo build ;;
+        b0) echo "$B0" ;;
+        1200) echo build/1200 ;;
+    esac
+}
+revision_suffix() {
+    case $1 in
+        a0) echo "" ;;
+        *) echo "_$1" ;;
+    esac
+}
+
 rm -rf "$HANDOFF" "$work"
 mkdir -p "$work"
 spef_lines=()
 
-for revision in a0 b0; do
-    root=build
-    suffix=
+for revision in "${revisions[@]}"; do
+    root=$(revision_root $revision)
+    suffix=$(revision_suffix $revision)
     blocks=()
-    if [ $revision = b0 ]; then
-        root=$B0
-        suffix=_b0
-        blocks=(BLOCK_BUILD=$B0)
-    fi
+    [ $revision = a0 ] || blocks=(BLOCK_BUILD=$root)
     for level in "${levels[@]}"; do
         out=$HANDOFF/$revision/$level
         logs=$work/$revision/$level
@@ -215,50 +236,57 @@ for revision in a0 b0; do
     fi
 done
 
-# each check of the hand-off refuses a faulty input
+# each check of the hand-off refuses a faulty input, made from the first revision handed off
 faults=$work/faults
 mkdir -p "$faults"
-bad=$faults/fp_packer_func_ss.sdc
+first=${revisions[0]}
+first_root=$(revision_root $first)
+first_suffix=$(revision_suffix $first)
+first_name=fp_packer${first_suffix}_func_ss
+bad=$faults/$first_name.sdc
 awk '!done && /^set_output_delay .* -max / { for (i = 1; i <= NF; i++) if ($i == "-max") { $(i + 1) += 10; break }; done = 1 } 1' \
-    $HANDOFF/a0/fp_packer/fp_packer_func_ss.sdc > "$bad"
-cmp -s "$bad" $HANDOFF/a0/fp_packer/fp_packer_func_ss.sdc && fail "no output delay was changed in $bad"
-cp "$work/a0/fp_packer/fp_packer_func_ss.project.slacks" "$work/a0/fp_packer/fp_packer_func_ss.project.sdc" "$faults/"
-if compare_constraints fp_packer build/fp_packer SS constraints/fp_packer_func.sdc "$bad" "$faults/fp_packer_func_ss"; then
+    $HANDOFF/$first/fp_packer/$first_name.sdc > "$bad"
+cmp -s "$bad" $HANDOFF/$first/fp_packer/$first_name.sdc && fail "no output delay was changed in $bad"
+cp "$work/$first/fp_packer/$first_name.project.slacks" "$work/$first/fp_packer/$first_name.project.sdc" "$faults/"
+if compare_constraints fp_packer $first_root/fp_packer SS constraints/fp_packer${first_suffix}_func.sdc "$bad" "$faults/$first_name"; then
     fail "an output delay 10 ps off passed the comparison"
 fi
-echo "constraints with one output delay 10 ps off: refused ($(tail -1 "$faults/fp_packer_func_ss.compare.log"))"
+echo "constraints with one output delay 10 ps off: refused ($(tail -1 "$faults/$first_name.compare.log"))"
 
-sed '1a source constraints/fp_packer.sdc' $HANDOFF/a0/fp_packer/fp_packer_func_ss.sdc > "$faults/fp_packer_sourced.sdc"
+sed '1a source constraints/fp_packer.sdc' $HANDOFF/$first/fp_packer/$first_name.sdc > "$faults/fp_packer_sourced.sdc"
 if check_standalone "$faults/fp_packer_sourced.sdc" > "$faults/standalone.log"; then
     fail "constraints that source another file passed as standalone"
 fi
 echo "constraints that source another file: refused"
 
-sed '/^endmodule/i\ FILLER_ASAP7_75t_R FILLER_extra ();' $HANDOFF/a0/fp_packer/fp_packer.v > "$faults/fp_packer.v"
-if check_netlist "$faults/fp_packer.v" "$(sed -n 's/^netlist cells \([0-9]*\),.*/\1/p' "$work/a0/fp_packer/netlist.log")"; then
+sed '/^endmodule/i\ FILLER_ASAP7_75t_R FILLER_extra ();' $HANDOFF/$first/fp_packer/fp_packer.v > "$faults/fp_packer.v"
+if check_netlist "$faults/fp_packer.v" "$(sed -n 's/^netlist cells \([0-9]*\),.*/\1/p' "$work/$first/fp_packer/netlist.log")"; then
     fail "a netlist with a fill cell passed"
 fi
 echo "netlist with a fill cell: refused"
 
-$PYTHON_EXE scripts/check_gds_partitions.py --empty fp_packer $HANDOFF/a0/fernleaf_pol/fernleaf_pol.gds "$faults/fernleaf_pol.gds"
-if $PYTHON_EXE scripts/check_gds_partitions.py "$faults/fernleaf_pol.gds" $HANDOFF/a0/fp_policer/fp_policer.gds \
-        $HANDOFF/a0/fp_packer/fp_packer.gds > "$faults/gds.log"; then
+$PYTHON_EXE scripts/check_gds_partitions.py --empty fp_packer $HANDOFF/$first/fernleaf_pol/fernleaf_pol.gds "$faults/fernleaf_pol.gds"
+if $PYTHON_EXE scripts/check_gds_partitions.py "$faults/fernleaf_pol.gds" $HANDOFF/$first/fp_policer/fp_policer.gds \
+        $HANDOFF/$first/fp_packer/fp_packer.gds > "$faults/gds.log"; then
     fail "a top GDS with an empty packer passed"
 fi
 echo "top GDS with an empty packer: refused"
 rm "$faults/fernleaf_pol.gds"
 
-sed '/ build\/fp_packer\/final.odb$/s/^[0-9a-f]\{8\}/00000000/' $B0/fp_packer/.eco.sha > "$faults/eco.sha"
-if eco_record fp_packer "$faults/eco.sha" "$faults/eco" > "$faults/eco.log"; then
-    fail "an ECO stamp of another A0 layout passed"
+if [[ " ${revisions[*]} " == *" b0 "* ]]; then
+    sed '/ build\/fp_packer\/final.odb$/s/^[0-9a-f]\{8\}/00000000/' $B0/fp_packer/.eco.sha > "$faults/eco.sha"
+    if eco_record fp_packer "$faults/eco.sha" "$faults/eco" > "$faults/eco.log"; then
+        fail "an ECO stamp of another A0 layout passed"
+    fi
+    echo "ECO stamp of another A0 layout: refused"
 fi
-echo "ECO stamp of another A0 layout: refused"
 
 # notes
 {
     echo "Fernleaf-POL hand-off views"
     echo
-    echo "Each revision (a0, b0) holds one folder for each level (fp_policer, fp_packer, fernleaf_pol)."
+    echo "Each revision holds one folder for each level (fp_policer, fp_packer, fernleaf_pol): a0 and b0 of the"
+    echo "1.1 GHz grade, and 1200 for the 1.2 GHz grade. Here: ${revisions[*]}."
     echo
     echo "LEVEL.odb                  routed database"
     echo "LEVEL.gds                  GDS; the top's holds the partitions' layouts"
@@ -267,7 +295,8 @@ echo "ECO stamp of another A0 layout: refused"
     echo "LEVEL.v                    netlist without fill, tap and decap cells"
     echo "LEVEL.spef                 parasitics"
     echo "LEVEL_ss.lib, _tt, _ff     timing views"
-    echo "MODE_ss.sdc, _tt, _ff      standalone constraints of the func and shift modes (B0: LEVEL_b0_MODE_...)"
+    echo "MODE_ss.sdc, _tt, _ff      standalone constraints of the func and shift modes (LEVEL_b0_MODE_... in b0,"
+    echo "                           LEVEL_1200_MODE_... in 1200)"
     echo "eco/                       B0 only: the ECO's scripts, constraints and input checksums"
     echo
     echo "Port delays in the constraints count from the edge of each clock at the block's own clock port"
