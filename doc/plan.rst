@@ -471,6 +471,48 @@ databases give 53.2% for the policer (4,423.5 um2 of cells with taps and 2,247.2
 add cells later, so the routed figure is reported without a limit: 54.4% and 61.2% in A0 (1.2 and 3.3 points
 above placement) and 54.7% and 61.6% in B0. The top has no utilization target.
 
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade is the same RTL laid out again at a ``clk`` period of 0.833 ns, for the same slot in the chip.
+It keeps the outlines, partition outlines, pin sides and channels of the 1.1 GHz grade, and from its first run
+it keeps the B0 stepping's 10 ps of hold uncertainty and 100 ps of maximum transition on every net. Function
+and latency do not change. Each level's constraints take the period, the uncertainty, the transition limit and
+the budgets from one table of both grades, so the grades cannot drift apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - partition port budget
+     - the share of the cycle kept: 450 of 909 ps is 49.5%, and the top's side (clock-to-output, up to about
+       300 um of buffered wire and margin) fits in 412 ps, which leaves the partition 833 - 412 - 30 = 391 ps
+     - 412 ps outside, each way
+   * - descriptor input, extension-word output
+     - 410 and 455 ps of 909 ps, at the same share of 833 ps, since the neighbouring stages close at the same
+       clock
+     - 376 ps, 417 ps
+   * - SRAM power
+     - 2.0 mW at 1.1 GHz scaled with the access rate, 2.0 x 1.2 / 1.1
+     - 2.19 mW
+   * - expected static drop at the top
+     - 2.26% at 1.1 GHz, with about 9% more current
+     - about 2.46% of 2.5%, before the faster cells add their own
+   * - clock tree
+     - clock slew at every tree pin, boundary skew between the registers on both sides of a partition's pins
+       at SS and FF, as at 1.1 GHz
+     - 100 ps, 30 ps
+   * - memory inputs before hold repair
+     - the register tree came out about 30 ps shorter than at 1.1 GHz while the memories' branch kept its
+       delay, and hold uncertainty is 10 ps, so their inputs get delay cells where hold repair finds them short
+     - at least -10 ps
+
+The cores keep the 1.1 GHz outlines, which 53% (policer) and 58% (packer) sized from the 1.1 GHz netlists. The
+grade's netlists are larger, since synthesis at 0.833 ns spends area on speed, so its utilization follows from
+them and has no target of its own. Both figures are reported beside those of the 1.1 GHz grade.
+
 Late change
 -----------
 

@@ -154,9 +154,13 @@ if {[llength $memories]} {
 
 # The tree builder balances a partition's clock pin to the latest register in its view, and the port
 # registers see the clock earlier by the difference. Buffers at the pin delay it by that much at SS,
-# so that the registers on either side of each boundary meet. A buffer stays only where it halves the
-# error at least: the smallest one delays the pin by about 23 ps, and a policer's 13 ps is left alone.
+# so that the registers on either side of each boundary meet. A buffer stays only where it cuts the
+# error to partition_clock_keep of what it was (half unless the settings say otherwise): the smallest one
+# delays the pin by about 23 ps, and at 1.1 GHz a policer's 13 ps is left alone.
 if {[info exists block_port_latency]} {
+    if {![info exists partition_clock_keep]} {
+        set partition_clock_keep 0.5
+    }
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     set partition_delays {}
@@ -183,7 +187,7 @@ if {[info exists block_port_latency]} {
                     set best [list $cell $error]
                 }
             }
-            if {[lindex $best 1] > abs($wanted - $added) / 2} {
+            if {[lindex $best 1] > abs($wanted - $added) * $partition_clock_keep} {
                 remove_buffers [get_full_name $buffer]
                 estimate_parasitics -placement
                 break

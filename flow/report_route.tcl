@@ -74,9 +74,14 @@ if {$clock_slew > 100} {
 set flow_figures [stage_figures $register_pins]
 read_sdc constraints/${level}[expr {[info exists ::env(SDC_SUFFIX)] ? $::env(SDC_SUFFIX) : ""}]_func.sdc
 set func_figures [stage_figures $register_pins]
+# a level's settings may let a stage end short of setup (stage_setup_floor), where a later stage repairs it
+set floors [dict create setup_SS 0 hold_SS 0 hold_FF 0]
+if {[info exists stage_setup_floor] && [dict exists $stage_setup_floor $stage]} {
+    dict set floors setup_SS [dict get $stage_setup_floor $stage]
+}
 foreach {mode figures} [list flow $flow_figures func $func_figures] {
     foreach check {setup_SS hold_SS hold_FF} {
-        if {[dict get $figures $check] < 0} {
+        if {[dict get $figures $check] < [dict get $floors $check]} {
             lappend faults [format "%s slack of %.1f ps in the %s mode" [string map {_ " "} $check] [dict get $figures $check] $mode]
         }
     }
