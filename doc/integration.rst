@@ -501,6 +501,65 @@ The B0 configurations also name 10 ps of hold uncertainty for every clock, but s
 first matching entry, which is the limits' 5 ps, so the project's own check ``make check-b0-constraints`` holds
 the 10 ps and the 100 ps in every B0 mode file.
 
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade is a second implementation of the same RTL for the same slot, at a ``clk`` period of 0.833 ns,
+with the B0 stepping's reliability figures from its first run. Its outline, partition outlines, pins, pin
+sides, channels, bands, power pins, bump plan and keep-outs are those of the 1.1 GHz grade above, so the chip
+can take either without a change of floorplan. Its figures come from the whole sign-off runs of commit
+``532d2df`` (run record *The 1.2 GHz grade*). Those runs are OPEN, not signed off: two runs of the testbench
+fail at 0.833 ns from the testbench's own sequencing, which keeps sign-off's bench, gate simulation, coverage
+and mutant checks open at every level, and every other check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.1 GHz (A0)
+     - 1.2 GHz
+   * - ``clk`` period, hold uncertainty, maximum transition on data nets
+     - 909 ps, 5 ps, 150 ps
+     - 833 ps, 10 ps, 100 ps
+   * - descriptor input, extension-word output budgets
+     - 410 ps, 455 ps
+     - 376 ps, 417 ps
+   * - partition port budget, outside the partition
+     - 450 ps
+     - 412 ps
+   * - ``clk`` mean arrival at the port registers, SS, TT, FF
+     - 442.4, 317.2, 244.6 ps
+     - 449.2, 327.6, 256.5 ps
+   * - ``pclk`` mean arrival at the port registers, SS, TT, FF
+     - 127.6, 87.2, 65.0 ps
+     - 117.8, 81.0, 60.9 ps
+   * - setup slack at SS, ``func`` (policer, packer, top)
+     - +50.5, +127.8, +115.2 ps
+     - +54.6, +89.6, +89.5 ps
+   * - hold slack at FF
+     - +4.1, +6.9, +3.9 ps
+     - +7.3, +5.3, +6.3 ps
+   * - cells at synthesis (sign-off's count)
+     - 24,481, 8,245, 3,160
+     - 25,274, 8,268, 3,166
+   * - placed cells with buffers, taps aside (sign-off's count)
+     - 29,959, 10,040, 8,982
+     - 38,351, 11,464, 9,535
+   * - power of the block at TT on the workload (policer, packer)
+     - 112.2 mW (25.12, 5.32 mW)
+     - 122.4 mW (27.26, 5.78 mW)
+   * - SRAM power, each
+     - 2.0 mW
+     - 2.19 mW
+   * - static drop, ``VDD`` and ``VSS`` (policer, packer, top)
+     - 0.322/0.365%, 0.221/0.212%, 2.259/1.852%
+     - 0.272/0.339%, 0.278/0.220%, 2.455/2.011%
+
+The ``clk`` port registers lie within 16.3 ps of their mean at SS in the grade, and those of ``pclk`` within
+6.4 ps. On ``VDD`` the top's drop and a partition's come to 2.73% in the grade, within the 3% per rail. The
+grade's hand-off views are written by ``make handoff`` into build/handoff/1200 with the same files as the
+1.1 GHz grade, the constraints named ``LEVEL_1200_MODE_CORNER.sdc``.
+
 Estimates and what was not checked
 ----------------------------------
 
