@@ -2,8 +2,10 @@
 .PHONY: scan-shift reset-check scan-shift-all reset-check-all scan-shift-bad reset-check-bad
 
 # The checks write their netlists from the routed databases as they stand, so they never start the flow.
-# LAYOUT_ROOT holds the revision's layouts, build for A0 and build/b0 for B0.
-LAYOUT_ROOT ?= build
+# LAYOUT_ROOT holds the revision's layouts, the grade's ROOT for A0 and build/b0 for B0, and FLOW_ROOT the flow
+# runs whose scan chains the revision keeps, ROOT for A0 and build for B0.
+LAYOUT_ROOT ?= $(ROOT)
+FLOW_ROOT ?= $(ROOT)
 GATESIM_EXPORT = $(PNR_RUN) scripts/export_final_netlist.tcl
 GATESIM_MODELS := --cells $(FLOW_HOME)/platforms/asap7/verilog/stdcell --memory models/fakeregfile_128x64.v
 GATESIM_SCRIPTS := scripts/gate_netlist.py scripts/export_final_netlist.tcl models/fakeregfile_128x64.v
@@ -16,11 +18,11 @@ GATESIM_DATABASES_fernleaf_pol := $(LAYOUT_ROOT)/fernleaf_pol/final.odb $(LAYOUT
 
 # scan reports, each with the top's number of its first chain
 # The B0 ECO leaves the scan chains as stitched in A0 and writes no scan report, so every revision is held to
-# the A0 reports.
-GATESIM_CHAINS_fp_policer := build/fp_policer/reports/scan_chains.rpt
-GATESIM_CHAINS_fp_packer := build/fp_packer/reports/scan_chains.rpt
-GATESIM_CHAINS_fernleaf_pol := $(foreach first,0 4 8 12,build/fp_policer/reports/scan_chains.rpt@$(first)) \
-    build/fp_packer/reports/scan_chains.rpt@16 build/fernleaf_pol/reports/scan_chains.rpt
+# the reports of its flow runs.
+GATESIM_CHAINS_fp_policer := $(FLOW_ROOT)/fp_policer/reports/scan_chains.rpt
+GATESIM_CHAINS_fp_packer := $(FLOW_ROOT)/fp_packer/reports/scan_chains.rpt
+GATESIM_CHAINS_fernleaf_pol := $(foreach first,0 4 8 12,$(FLOW_ROOT)/fp_policer/reports/scan_chains.rpt@$(first)) \
+    $(FLOW_ROOT)/fp_packer/reports/scan_chains.rpt@16 $(FLOW_ROOT)/fernleaf_pol/reports/scan_chains.rpt
 
 # inputs held low in the reset check, where every other input but the clocks and resets is unknown
 # The policer's stamp comes from the top's registers, which leave reset first, so it is held at its reset value.

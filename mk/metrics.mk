@@ -2,10 +2,13 @@
 .PHONY: check-layout check-layout-all check-layout-bad check-workload check-workload-bad b0-checks
 
 # The checks read the layouts and the bench log as they stand, so they never start the flow or a bench.
-# LAYOUT_ROOT is build for A0 and build/b0 for B0, and SIGNOFF_SUFFIX names the revision's sign-off runs.
-LAYOUT_ROOT ?= build
-SIGNOFF_SUFFIX ?=
-export LAYOUT_ROOT
+# LAYOUT_ROOT is the grade's root (ROOT: build, or build/1200 with GRADE=1200) for A0 and build/b0 for B0, and
+# SIGNOFF_SUFFIX names the revision's sign-off runs (GS for A0, _b0 for B0). FLOW_ROOT holds the flow runs whose
+# placement, scan reports and hold repair lists the revision keeps: ROOT for A0, and build for B0.
+LAYOUT_ROOT ?= $(ROOT)
+FLOW_ROOT ?= $(ROOT)
+SIGNOFF_SUFFIX ?= $(GS)
+export LAYOUT_ROOT FLOW_ROOT
 WORKLOAD_LOG ?= build/signoff/fernleaf_pol$(SIGNOFF_SUFFIX)/bench/run.test=workload,seed=1.log
 FAULT_BUILD := $(LAYOUT_ROOT)/faults
 
@@ -51,10 +54,10 @@ $(call layout_fault,$(1),$(2),$(3)); \
 $(call expect_failure,$(1),LEVEL=$(2) LAYOUT=$(FAULT_BUILD)/$(1).odb REPORT=$(FAULT_BUILD)/$(1).rpt $(PNR_RUN) scripts/check_layout.tcl,$(4))
 endef
 
-# a faulty copy of a level's placement, which every revision keeps from A0, checked with the level's layout
+# a faulty copy of a level's placement, which every revision keeps from its flow runs, checked with the level's layout
 # arguments: case, level, faults
 define placement_case
-$(call layout_fault,$(1),$(2),$(3),build/$(2)/5_place.odb); \
+$(call layout_fault,$(1),$(2),$(3),$(FLOW_ROOT)/$(2)/5_place.odb); \
 $(call expect_failure,$(1),LEVEL=$(2) PLACEMENT=$(FAULT_BUILD)/$(1).odb REPORT=$(FAULT_BUILD)/$(1).rpt $(PNR_RUN) scripts/check_layout.tcl,utilization)
 endef
 
@@ -109,7 +112,7 @@ check-workload-bad:
 	@$(call expect_failure,workload_missing,python3 scripts/check_workload.py $(FAULT_BUILD)/workload_missing.txt,inputs)
 
 # every check of the final layouts on the B0 layouts, which fails after all have run if any failed
-B0_REVISION := LAYOUT_ROOT=build/b0 SDC_SUFFIX=_b0 SIGNOFF_SUFFIX=_b0
+B0_REVISION := LAYOUT_ROOT=build/b0 FLOW_ROOT=build SDC_SUFFIX=_b0 SIGNOFF_SUFFIX=_b0
 # Flat timing compares with the whole sign-off runs, which CI does not make, so CI leaves it out.
 B0_CHECKS ?= check-b0-constraints scan-shift-all reset-check-all check-layout-all clock-slew-all flat-timing boundary-skew check-workload
 

@@ -1,9 +1,10 @@
 # timing checks of the routed layouts, which read the layouts as they stand and never start the flow
-# The revision is given by the root of its layouts (build for A0, build/b0 for B0) and by the suffixes of its
-# constraints and sign-off runs (empty for A0, _b0 for B0), which the scripts read from the environment.
-LAYOUT_ROOT ?= build
-SDC_SUFFIX ?=
-SIGNOFF_SUFFIX ?=
+# The revision is given by the root of its layouts (the grade's ROOT for A0, build/b0 for B0) and by the suffixes
+# of its constraints and sign-off runs (the grade's GS for A0, _b0 for B0), which the scripts read from the
+# environment.
+LAYOUT_ROOT ?= $(ROOT)
+SDC_SUFFIX ?= $(GS)
+SIGNOFF_SUFFIX ?= $(GS)
 export LAYOUT_ROOT SDC_SUFFIX SIGNOFF_SUFFIX
 STA_BUILD := $(LAYOUT_ROOT)/sta
 STA_LOGS := $(STA_BUILD)/logs

@@ -1,7 +1,9 @@
 # usage: LEVEL=level [LAYOUT=odb] [REPORT=file], run by the layout tool from the project root
 # OVERALL=1 instead combines the reports of the three levels into the chip's figures, and
 # LEVEL_REPORTS="level=file ..." takes other reports for some levels.
-# LAYOUT_ROOT=build/b0 takes the B0 layouts and keeps their reports beside them.
+# LAYOUT_ROOT=build/b0 takes the B0 layouts and keeps their reports beside them, and FLOW_ROOT names the root of
+# the flow runs whose placement, scan and hold repair a revision keeps (build for A0 and B0). Both default to the
+# speed grade's root, build for 1.1 GHz and build/GRADE for another grade (GRADE=1200).
 # PLACEMENT=odb takes another placed database of the level, and HOLD_LISTS="file ..." counts the cells of
 # further lists as inserted for hold.
 
@@ -12,7 +14,10 @@ if {!$overall && ![info exists ::env(LEVEL)]} {
     exit 2
 }
 set level [expr {$overall ? "fernleaf_pol" : $::env(LEVEL)}]
-set layout_root [expr {[info exists ::env(LAYOUT_ROOT)] ? $::env(LAYOUT_ROOT) : "build"}]
+source flow/platform.tcl
+set grade_root [expr {$::grade == 1100 ? "build" : "build/$::grade"}]
+set layout_root [expr {[info exists ::env(LAYOUT_ROOT)] ? $::env(LAYOUT_ROOT) : $grade_root}]
+set flow_root [expr {[info exists ::env(FLOW_ROOT)] ? $::env(FLOW_ROOT) : $grade_root}]
 set default_report [expr {$overall ? "$layout_root/$level/reports/layout_checks_overall.rpt" : "$layout_root/$level/reports/layout_checks.rpt"}]
 set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : $default_report}]
 file mkdir [file dirname $report_file]
@@ -149,7 +154,6 @@ if {$overall} {
 }
 
 # one level
-source flow/platform.tcl
 source_settings $level
 if {![info exists block_sizes]} {
     set block_sizes {}
@@ -175,8 +179,9 @@ proc core_use {block} {
 }
 
 # utilization at placement, before the clock tree
-# Every revision keeps the placement of A0, whose database is read and cleared before the layout is read.
-set placement [expr {[info exists ::env(PLACEMENT)] ? $::env(PLACEMENT) : "build/$level/5_place.odb"}]
+# Every revision keeps the placement of its flow runs (A0's for B0), whose database is read and cleared before
+# the layout is read.
+set placement [expr {[info exists ::env(PLACEMENT)] ? $::env(PLACEMENT) : "$flow_root/$level/5_place.odb"}]
 set placed {}
 if {![file readable $placement]} {
     set placement_fault "$placement cannot be read"
@@ -219,10 +224,10 @@ set die_width [microns [expr {$die_x2 - $die_x1}]]
 set die_height [microns [expr {$die_y2 - $die_y1}]]
 line [format "figure die %.3f %.3f" $die_width $die_height]
 
-# cells that hold repair inserted in A0, and that a later revision's ECO added
+# cells that hold repair inserted in the flow runs, and that a later revision's ECO added
 # A missing or unreadable list leaves the share unjudged, which fails the check.
-set hold_lists [list build/$level/reports/hold_cells_cts.txt build/$level/reports/hold_cells_grt.txt]
-if {$layout_root ne "build"} {
+set hold_lists [list $flow_root/$level/reports/hold_cells_cts.txt $flow_root/$level/reports/hold_cells_grt.txt]
+if {$layout_root ne $flow_root} {
     lappend hold_lists $layout_root/$level/reports/eco_cells.txt
 }
 if {[info exists ::env(HOLD_LISTS)]} {
