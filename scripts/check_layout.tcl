@@ -52,7 +52,8 @@ proc percent {part whole} {
 # limits
 # The utilization targets hold at placement, before the clock tree, where the floorplan was sized from the
 # synthesized cells (Fernleaf-POL specification, section Sizes and margins). The clock tree, repair and an ECO
-# add cells after that, so the routed figure is reported beside it without a limit.
+# add cells after that, so the routed figure is reported beside it without a limit. Another speed grade keeps the
+# 1.1 GHz outline, so its figures are reported beside the 1.1 GHz target without a limit.
 set utilization_tolerance 1.0
 set channel_limit 12.0
 set band_limit 12.0
@@ -317,6 +318,18 @@ foreach part [dict keys $block_sizes] {
     }
 }
 
+# a setting of the level in the 1.1 GHz grade, read apart from the settings of any other grade
+proc settings_1100 {level name} {
+    set child [interp create]
+    $child eval [list source flow/settings/$level.tcl]
+    set value [$child eval [list set $name]]
+    interp delete $child
+    return $value
+}
+proc grade_name {grade} {
+    format "%.1f GHz" [expr {$grade / 1000.0}]
+}
+
 # utilization over the core, at placement and routed
 lassign [core_use $block] routed_cells routed_macros routed_core routed_box
 set routed [percent [expr {$routed_cells + $routed_macros}] $routed_core]
@@ -331,6 +344,13 @@ if {[info exists placement_fault]} {
         $routed [expr {$routed - $utilization}]]
     if {$placed_box ne $routed_box} {
         check utilization 0 "$detail, but the core of $placement is not the layout's"
+    } elseif {$::grade != 1100} {
+        # Another grade keeps the 1.1 GHz outline, so its utilization follows from its own netlist: it is
+        # reported beside the 1.1 GHz target and not held to it.
+        set base_target [settings_1100 $level utilization_target]
+        check utilization 1 [format "%s, %s; the %s grade keeps the 1.1 GHz outline, so its utilization follows from its netlist" \
+            $detail [expr {$base_target eq "" ? "no target at this level" : "1.1 GHz target $base_target % at placement"}] \
+            [grade_name $::grade]]
     } elseif {$utilization_target eq ""} {
         check utilization 1 "$detail, no target at this level"
     } else {
