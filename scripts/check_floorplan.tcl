@@ -6,7 +6,6 @@ if {[llength $argv] < 1 || [llength $argv] > 2} {
     exit 2
 }
 set level [lindex $argv 0]
-set def_file [expr {[llength $argv] > 1 ? [lindex $argv 1] : "build/$level/5_place.def"}]
 
 set passed 0
 set failed 0
@@ -26,13 +25,33 @@ proc finish {} {
     exit [expr {$failed ? 1 : 0}]
 }
 
-foreach file [list flow/platform.tcl flow/settings/$level.tcl signoff/$level.limits.toml $def_file] {
+# The speed grade (GRADE, 1.1 GHz by default) names the settings, the limits and the layouts: those of
+# another grade end in _GRADE and lie in build/GRADE.
+if {![file readable flow/platform.tcl]} {
+    check inputs 0 "flow/platform.tcl cannot be read"
+    finish
+}
+source flow/platform.tcl
+set grade_suffix [expr {$::grade == 1100 ? "" : "_$::grade"}]
+set grade_root [expr {$::grade == 1100 ? "build" : "build/$::grade"}]
+set def_file [expr {[llength $argv] > 1 ? [lindex $argv 1] : "$grade_root/$level/5_place.def"}]
+set limits_file signoff/$level$grade_suffix.limits.toml
+set settings_files [list flow/settings/$level.tcl]
+if {$::grade != 1100} {
+    lappend settings_files flow/settings/$level$grade_suffix.tcl
+}
+foreach file [concat $settings_files [list $limits_file $def_file]] {
     if {![file readable $file]} {
         check inputs 0 "$file cannot be read"
         finish
     }
 }
-source flow/platform.tcl
+# The top's settings take the partitions' views from BLOCK_BUILD and their routed abstracts from the level's
+# folder, those of the grade unless BLOCK_BUILD names others.
+if {![info exists ::env(BLOCK_BUILD)]} {
+    set ::env(BLOCK_BUILD) $grade_root
+}
+set build $grade_root/$level
 source_settings $level
 
 # layout views: size, class and pin directions of every master, pin and blockage layers of blocks
@@ -215,7 +234,16 @@ dict for {name component} $components {
 check masters [expr {![llength $unknown]}] "[llength [lsort -unique $unknown]] masters without a view [lrange [lsort -unique $unknown] 0 4]"
 set core_um2 [expr {($core_x2 - $core_x1) * ($core_y2 - $core_y1) / double($dbu) / $dbu}]
 set utilization [expr {100 * $area / $core_um2}]
-if {$utilization_target eq ""} {
+if {$::grade != 1100} {
+    # another grade keeps the 1.1 GHz outline, so its utilization follows from its netlist and is reported
+    # beside the 1.1 GHz target without a limit
+    set child [interp create]
+    $child eval [list source flow/settings/$level.tcl]
+    set base_target [$child eval {set utilization_target}]
+    interp delete $child
+    check utilization 1 [format "%.1f %%, %s; the %.1f GHz grade keeps the 1.1 GHz outline" $utilization \
+        [expr {$base_target eq "" ? "no target at this level" : "1.1 GHz target $base_target %"}] [expr {$::grade / 1000.0}]]
+} elseif {$utilization_target eq ""} {
     check utilization 1 [format "%.1f %%, no target at this level" $utilization]
 } else {
     check utilization [expr {abs($utilization - $utilization_target) <= 2.0}] \
@@ -544,11 +572,11 @@ check scan_chains [expr {![llength $chain_faults] && !$unchained}] \
     "[llength $chain_faults] faults [lrange $chain_faults 0 2], $unchained scan flops on no chain, lengths [join $chain_lengths { }]"
 
 # routing layers against the limits
-set handle [open signoff/$level.limits.toml]
+set handle [open $limits_file]
 set limits [read $handle]
 close $handle
 if {![regexp {top_layer\s*=\s*"M(\d+)"} $limits -> top_layer] || ![regexp {top_supply_layer\s*=\s*"M(\d+)"} $limits -> supply_layer]} {
-    check routing_limits 0 "signoff/$level.limits.toml names no top_layer and top_supply_layer"
+    check routing_limits 0 "$limits_file names no top_layer and top_supply_layer"
     finish
 }
 regexp {^M(\d+)-M(\d+)$} $routing_layers -> lowest highest
