@@ -4,9 +4,10 @@ set build $::env(BUILD)
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build/final.spef"}]
-# the revision's layouts and constraints, A0 by default
-set layout_root [expr {[info exists ::env(LAYOUT_ROOT)] ? $::env(LAYOUT_ROOT) : "build"}]
-set sdc_suffix [expr {[info exists ::env(SDC_SUFFIX)] ? $::env(SDC_SUFFIX) : ""}]
+# the revision's layouts and constraints, by default those of A0 in the speed grade (GRADE), which for a grade
+# other than 1.1 GHz lie in build/GRADE and end in _GRADE
+set layout_root [expr {[info exists ::env(LAYOUT_ROOT)] ? $::env(LAYOUT_ROOT) : ($::grade == 1100 ? "build" : "build/$::grade")}]
+set sdc_suffix [expr {[info exists ::env(SDC_SUFFIX)] ? $::env(SDC_SUFFIX) : ($::grade == 1100 ? "" : "_$::grade")}]
 set reports [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "$layout_root/sta/reports"}]
 set slew_limit 100.0
 file mkdir $reports

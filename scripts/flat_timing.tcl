@@ -2,10 +2,12 @@ source flow/platform.tcl
 set top fernleaf_pol
 set levels {fp_policer fp_packer fernleaf_pol}
 
-# the revision's layouts, constraints and sign-off runs, A0 by default
-set layout_root [expr {[info exists ::env(LAYOUT_ROOT)] ? $::env(LAYOUT_ROOT) : "build"}]
-set sdc_suffix [expr {[info exists ::env(SDC_SUFFIX)] ? $::env(SDC_SUFFIX) : ""}]
-set signoff_suffix [expr {[info exists ::env(SIGNOFF_SUFFIX)] ? $::env(SIGNOFF_SUFFIX) : ""}]
+# the revision's layouts, constraints and sign-off runs, by default those of A0 in the speed grade (GRADE), which
+# for a grade other than 1.1 GHz lie in build/GRADE and end in _GRADE
+set grade_suffix [expr {$::grade == 1100 ? "" : "_$::grade"}]
+set layout_root [expr {[info exists ::env(LAYOUT_ROOT)] ? $::env(LAYOUT_ROOT) : ($::grade == 1100 ? "build" : "build/$::grade")}]
+set sdc_suffix [expr {[info exists ::env(SDC_SUFFIX)] ? $::env(SDC_SUFFIX) : $grade_suffix}]
+set signoff_suffix [expr {[info exists ::env(SIGNOFF_SUFFIX)] ? $::env(SIGNOFF_SUFFIX) : $grade_suffix}]
 
 # With NETLIST given, the session writes the final netlist of LEVEL without fill and taps, and ends.
 if {[info exists ::env(NETLIST)]} {
