@@ -66,8 +66,18 @@ check-layout-bad:
 	@rm -f $(FAULT_BUILD)/*.odb $(FAULT_BUILD)/*_cells.txt
 	@$(call expect_failure,missing,LEVEL=fp_packer LAYOUT=$(FAULT_BUILD)/missing.odb REPORT=$(FAULT_BUILD)/missing.rpt \
 	    $(PNR_RUN) scripts/check_layout.tcl,inputs)
+ifeq ($(GS),)
 	@$(call placement_case,utilization,fp_packer,utilization)
 	@$(call placement_case,utilization_edge,fp_packer,utilization_edge)
+else
+# Another grade keeps the 1.1 GHz outline and its utilization has no target, so its placement is refused when it
+# cannot be read, holds another level, or has another core than the layout.
+	@$(call expect_failure,placement_missing,LEVEL=fp_packer PLACEMENT=$(FAULT_BUILD)/placement_missing.odb \
+	    REPORT=$(FAULT_BUILD)/placement_missing.rpt $(PNR_RUN) scripts/check_layout.tcl,utilization)
+	@$(call expect_failure,placement_level,LEVEL=fp_packer PLACEMENT=$(FLOW_ROOT)/fp_policer/5_place.odb \
+	    REPORT=$(FAULT_BUILD)/placement_level.rpt $(PNR_RUN) scripts/check_layout.tcl,utilization)
+	@$(call placement_case,placement_core,fp_packer,core)
+endif
 	@$(call layout_case,slvt,fp_packer,slvt,slvt)
 # buffers that a later ECO named otherwise and listed, which hold repair's names would not show, and a list
 # that is missing

@@ -334,7 +334,8 @@ proc grade_name {grade} {
 lassign [core_use $block] routed_cells routed_macros routed_core routed_box
 set routed [percent [expr {$routed_cells + $routed_macros}] $routed_core]
 if {[info exists placement_fault]} {
-    check utilization 0 [format "%s, so the target cannot be judged (routed %.1f %%)" $placement_fault $routed]
+    check utilization 0 [format "%s, so the %s cannot be judged (routed %.1f %%)" $placement_fault \
+        [expr {$::grade == 1100 ? "target" : "utilization at placement"}] $routed]
 } else {
     lassign $placed placed_cells placed_macros placed_core placed_box
     set utilization [percent [expr {$placed_cells + $placed_macros}] $placed_core]

@@ -62,6 +62,14 @@ foreach fault $::env(FAULT) {
             }
             puts [format "utilization %.2f %%, target %s %%" [expr {100.0 * $used / $core_area}] $utilization_target]
         }
+        core {
+            # the core one row lower at its north edge, as a floorplan of another outline would have it
+            set core [$block getCoreArea]
+            set height [[[lindex [$block getRows] 0] getSite] getHeight]
+            $block setCoreArea [odb::Rect [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMax] - $height}]]
+            set core [$block getCoreArea]
+            puts "core [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
+        }
         slvt {
             # four cells in ten swapped to their SLVT twin
             set count 0
