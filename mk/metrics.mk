@@ -126,7 +126,11 @@ B0_REVISION := LAYOUT_ROOT=build/b0 FLOW_ROOT=build SDC_SUFFIX=_b0 SIGNOFF_SUFFI
 # Flat timing compares with the whole sign-off runs, which CI does not make, so CI leaves it out.
 B0_CHECKS ?= check-b0-constraints scan-shift-all reset-check-all check-layout-all clock-slew-all flat-timing boundary-skew check-workload
 
+# B0 is a revision of the 1.1 GHz grade only, and another grade's 10 ps and 100 ps bind in its sign-off itself.
+b0_grade_guard = $(if $(GS),@echo "$@: B0 is a revision of the 1.1 GHz grade only: run it without GRADE"; exit 1)
+
 b0-checks:
+	$(b0_grade_guard)
 	@failed=""; \
 	for check in $(B0_CHECKS); do \
 	    echo "b0-checks: $$check"; \
@@ -145,6 +149,7 @@ LEVEL=$(1) LAYOUT=build/b0/$(1)/final.odb SDC=$(2) REPORT=$(B0_CONSTRAINT_BUILD)
 endef
 
 check-b0-constraints:
+	$(b0_grade_guard)
 	@mkdir -p $(B0_CONSTRAINT_BUILD)
 	@status=0; \
 	for level in $(LEVELS); do \
@@ -158,6 +163,7 @@ check-b0-constraints:
 	echo "B0 constraints pass"
 
 check-b0-constraints-bad:
+	$(b0_grade_guard)
 	@mkdir -p $(B0_CONSTRAINT_BUILD)
 	@for level in $(LEVELS); do \
 	    status=0; \
