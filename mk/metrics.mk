@@ -2,10 +2,13 @@
 .PHONY: check-layout check-layout-all check-layout-bad check-workload check-workload-bad b0-checks
 
 # The checks read the layouts and the bench log as they stand, so they never start the flow or a bench.
-# LAYOUT_ROOT is build for A0 and build/b0 for B0, and SIGNOFF_SUFFIX names the revision's sign-off runs.
-LAYOUT_ROOT ?= build
-SIGNOFF_SUFFIX ?=
-export LAYOUT_ROOT
+# LAYOUT_ROOT is the grade's root (ROOT: build, or build/1200 with GRADE=1200) for A0 and build/b0 for B0, and
+# SIGNOFF_SUFFIX names the revision's sign-off runs (GS for A0, _b0 for B0). FLOW_ROOT holds the flow runs whose
+# placement, scan reports and hold repair lists the revision keeps: ROOT for A0, and build for B0.
+LAYOUT_ROOT ?= $(ROOT)
+FLOW_ROOT ?= $(ROOT)
+SIGNOFF_SUFFIX ?= $(GS)
+export LAYOUT_ROOT FLOW_ROOT
 WORKLOAD_LOG ?= build/signoff/fernleaf_pol$(SIGNOFF_SUFFIX)/bench/run.test=workload,seed=1.log
 FAULT_BUILD := $(LAYOUT_ROOT)/faults
 
@@ -51,10 +54,10 @@ $(call layout_fault,$(1),$(2),$(3)); \
 $(call expect_failure,$(1),LEVEL=$(2) LAYOUT=$(FAULT_BUILD)/$(1).odb REPORT=$(FAULT_BUILD)/$(1).rpt $(PNR_RUN) scripts/check_layout.tcl,$(4))
 endef
 
-# a faulty copy of a level's placement, which every revision keeps from A0, checked with the level's layout
+# a faulty copy of a level's placement, which every revision keeps from its flow runs, checked with the level's layout
 # arguments: case, level, faults
 define placement_case
-$(call layout_fault,$(1),$(2),$(3),build/$(2)/5_place.odb); \
+$(call layout_fault,$(1),$(2),$(3),$(FLOW_ROOT)/$(2)/5_place.odb); \
 $(call expect_failure,$(1),LEVEL=$(2) PLACEMENT=$(FAULT_BUILD)/$(1).odb REPORT=$(FAULT_BUILD)/$(1).rpt $(PNR_RUN) scripts/check_layout.tcl,utilization)
 endef
 
@@ -63,8 +66,18 @@ check-layout-bad:
 	@rm -f $(FAULT_BUILD)/*.odb $(FAULT_BUILD)/*_cells.txt
 	@$(call expect_failure,missing,LEVEL=fp_packer LAYOUT=$(FAULT_BUILD)/missing.odb REPORT=$(FAULT_BUILD)/missing.rpt \
 	    $(PNR_RUN) scripts/check_layout.tcl,inputs)
+ifeq ($(GS),)
 	@$(call placement_case,utilization,fp_packer,utilization)
 	@$(call placement_case,utilization_edge,fp_packer,utilization_edge)
+else
+# Another grade keeps the 1.1 GHz outline and its utilization has no target, so its placement is refused when it
+# cannot be read, holds another level, or has another core than the layout.
+	@$(call expect_failure,placement_missing,LEVEL=fp_packer PLACEMENT=$(FAULT_BUILD)/placement_missing.odb \
+	    REPORT=$(FAULT_BUILD)/placement_missing.rpt $(PNR_RUN) scripts/check_layout.tcl,utilization)
+	@$(call expect_failure,placement_level,LEVEL=fp_packer PLACEMENT=$(FLOW_ROOT)/fp_policer/5_place.odb \
+	    REPORT=$(FAULT_BUILD)/placement_level.rpt $(PNR_RUN) scripts/check_layout.tcl,utilization)
+	@$(call placement_case,placement_core,fp_packer,core)
+endif
 	@$(call layout_case,slvt,fp_packer,slvt,slvt)
 # buffers that a later ECO named otherwise and listed, which hold repair's names would not show, and a list
 # that is missing
@@ -109,11 +122,15 @@ check-workload-bad:
 	@$(call expect_failure,workload_missing,python3 scripts/check_workload.py $(FAULT_BUILD)/workload_missing.txt,inputs)
 
 # every check of the final layouts on the B0 layouts, which fails after all have run if any failed
-B0_REVISION := LAYOUT_ROOT=build/b0 SDC_SUFFIX=_b0 SIGNOFF_SUFFIX=_b0
+B0_REVISION := LAYOUT_ROOT=build/b0 FLOW_ROOT=build SDC_SUFFIX=_b0 SIGNOFF_SUFFIX=_b0
 # Flat timing compares with the whole sign-off runs, which CI does not make, so CI leaves it out.
 B0_CHECKS ?= check-b0-constraints scan-shift-all reset-check-all check-layout-all clock-slew-all flat-timing boundary-skew check-workload
 
+# B0 is a revision of the 1.1 GHz grade only, and another grade's 10 ps and 100 ps bind in its sign-off itself.
+b0_grade_guard = $(if $(GS),@echo "$@: B0 is a revision of the 1.1 GHz grade only: run it without GRADE"; exit 1)
+
 b0-checks:
+	$(b0_grade_guard)
 	@failed=""; \
 	for check in $(B0_CHECKS); do \
 	    echo "b0-checks: $$check"; \
@@ -132,6 +149,7 @@ LEVEL=$(1) LAYOUT=build/b0/$(1)/final.odb SDC=$(2) REPORT=$(B0_CONSTRAINT_BUILD)
 endef
 
 check-b0-constraints:
+	$(b0_grade_guard)
 	@mkdir -p $(B0_CONSTRAINT_BUILD)
 	@status=0; \
 	for level in $(LEVELS); do \
@@ -145,6 +163,7 @@ check-b0-constraints:
 	echo "B0 constraints pass"
 
 check-b0-constraints-bad:
+	$(b0_grade_guard)
 	@mkdir -p $(B0_CONSTRAINT_BUILD)
 	@for level in $(LEVELS); do \
 	    status=0; \

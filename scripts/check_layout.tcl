@@ -1,7 +1,9 @@
 # usage: LEVEL=level [LAYOUT=odb] [REPORT=file], run by the layout tool from the project root
 # OVERALL=1 instead combines the reports of the three levels into the chip's figures, and
 # LEVEL_REPORTS="level=file ..." takes other reports for some levels.
-# LAYOUT_ROOT=build/b0 takes the B0 layouts and keeps their reports beside them.
+# LAYOUT_ROOT=build/b0 takes the B0 layouts and keeps their reports beside them, and FLOW_ROOT names the root of
+# the flow runs whose placement, scan and hold repair a revision keeps (build for A0 and B0). Both default to the
+# speed grade's root, build for 1.1 GHz and build/GRADE for another grade (GRADE=1200).
 # PLACEMENT=odb takes another placed database of the level, and HOLD_LISTS="file ..." counts the cells of
 # further lists as inserted for hold.
 
@@ -12,7 +14,10 @@ if {!$overall && ![info exists ::env(LEVEL)]} {
     exit 2
 }
 set level [expr {$overall ? "fernleaf_pol" : $::env(LEVEL)}]
-set layout_root [expr {[info exists ::env(LAYOUT_ROOT)] ? $::env(LAYOUT_ROOT) : "build"}]
+source flow/platform.tcl
+set grade_root [expr {$::grade == 1100 ? "build" : "build/$::grade"}]
+set layout_root [expr {[info exists ::env(LAYOUT_ROOT)] ? $::env(LAYOUT_ROOT) : $grade_root}]
+set flow_root [expr {[info exists ::env(FLOW_ROOT)] ? $::env(FLOW_ROOT) : $grade_root}]
 set default_report [expr {$overall ? "$layout_root/$level/reports/layout_checks_overall.rpt" : "$layout_root/$level/reports/layout_checks.rpt"}]
 set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : $default_report}]
 file mkdir [file dirname $report_file]
@@ -47,7 +52,8 @@ proc percent {part whole} {
 # limits
 # The utilization targets hold at placement, before the clock tree, where the floorplan was sized from the
 # synthesized cells (Fernleaf-POL specification, section Sizes and margins). The clock tree, repair and an ECO
-# add cells after that, so the routed figure is reported beside it without a limit.
+# add cells after that, so the routed figure is reported beside it without a limit. Another speed grade keeps the
+# 1.1 GHz outline, so its figures are reported beside the 1.1 GHz target without a limit.
 set utilization_tolerance 1.0
 set channel_limit 12.0
 set band_limit 12.0
@@ -149,7 +155,6 @@ if {$overall} {
 }
 
 # one level
-source flow/platform.tcl
 source_settings $level
 if {![info exists block_sizes]} {
     set block_sizes {}
@@ -175,8 +180,9 @@ proc core_use {block} {
 }
 
 # utilization at placement, before the clock tree
-# Every revision keeps the placement of A0, whose database is read and cleared before the layout is read.
-set placement [expr {[info exists ::env(PLACEMENT)] ? $::env(PLACEMENT) : "build/$level/5_place.odb"}]
+# Every revision keeps the placement of its flow runs (A0's for B0), whose database is read and cleared before
+# the layout is read.
+set placement [expr {[info exists ::env(PLACEMENT)] ? $::env(PLACEMENT) : "$flow_root/$level/5_place.odb"}]
 set placed {}
 if {![file readable $placement]} {
     set placement_fault "$placement cannot be read"
@@ -219,10 +225,10 @@ set die_width [microns [expr {$die_x2 - $die_x1}]]
 set die_height [microns [expr {$die_y2 - $die_y1}]]
 line [format "figure die %.3f %.3f" $die_width $die_height]
 
-# cells that hold repair inserted in A0, and that a later revision's ECO added
+# cells that hold repair inserted in the flow runs, and that a later revision's ECO added
 # A missing or unreadable list leaves the share unjudged, which fails the check.
-set hold_lists [list build/$level/reports/hold_cells_cts.txt build/$level/reports/hold_cells_grt.txt]
-if {$layout_root ne "build"} {
+set hold_lists [list $flow_root/$level/reports/hold_cells_cts.txt $flow_root/$level/reports/hold_cells_grt.txt]
+if {$layout_root ne $flow_root} {
     lappend hold_lists $layout_root/$level/reports/eco_cells.txt
 }
 if {[info exists ::env(HOLD_LISTS)]} {
@@ -312,11 +318,24 @@ foreach part [dict keys $block_sizes] {
     }
 }
 
+# a setting of the level in the 1.1 GHz grade, read apart from the settings of any other grade
+proc settings_1100 {level name} {
+    set child [interp create]
+    $child eval [list source flow/settings/$level.tcl]
+    set value [$child eval [list set $name]]
+    interp delete $child
+    return $value
+}
+proc grade_name {grade} {
+    format "%.1f GHz" [expr {$grade / 1000.0}]
+}
+
 # utilization over the core, at placement and routed
 lassign [core_use $block] routed_cells routed_macros routed_core routed_box
 set routed [percent [expr {$routed_cells + $routed_macros}] $routed_core]
 if {[info exists placement_fault]} {
-    check utilization 0 [format "%s, so the target cannot be judged (routed %.1f %%)" $placement_fault $routed]
+    check utilization 0 [format "%s, so the %s cannot be judged (routed %.1f %%)" $placement_fault \
+        [expr {$::grade == 1100 ? "target" : "utilization at placement"}] $routed]
 } else {
     lassign $placed placed_cells placed_macros placed_core placed_box
     set utilization [percent [expr {$placed_cells + $placed_macros}] $placed_core]
@@ -326,6 +345,13 @@ if {[info exists placement_fault]} {
         $routed [expr {$routed - $utilization}]]
     if {$placed_box ne $routed_box} {
         check utilization 0 "$detail, but the core of $placement is not the layout's"
+    } elseif {$::grade != 1100} {
+        # Another grade keeps the 1.1 GHz outline, so its utilization follows from its own netlist: it is
+        # reported beside the 1.1 GHz target and not held to it.
+        set base_target [settings_1100 $level utilization_target]
+        check utilization 1 [format "%s, %s; the %s grade keeps the 1.1 GHz outline, so its utilization follows from its netlist" \
+            $detail [expr {$base_target eq "" ? "no target at this level" : "1.1 GHz target $base_target % at placement"}] \
+            [grade_name $::grade]]
     } elseif {$utilization_target eq ""} {
         check utilization 1 "$detail, no target at this level"
     } else {
