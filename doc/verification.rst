@@ -246,3 +246,30 @@ Weaknesses of these checks:
 - A sign-off report's freshness covers its build and constraint inputs only.
 - The freshness of the flat netlists rests on file dates.
 - The workload check does not compare the log's date with the RTL's.
+
+1.2 GHz grade
+-------------
+
+The grade runs the same testbench, unchanged, at a ``clk`` period of 0.833 ns, through sign-off's bench, gate
+simulation, coverage and mutant checks. Eight of its ten runs pass on the RTL and on every netlist. Two fail
+from the testbench's own sequencing at that period, with the design answering as the interface states:
+
+- ``test=apb,seed=4``: after ``bucket_cmd`` the testbench starts a back-to-back transfer at a ``clk`` edge in
+  the high half of ``pclk``, so ``psel`` and ``penable`` are both high at the next rising ``pclk`` edge and no
+  setup phase is seen. The bridge takes the transfer on ``psel`` and answers every 7 ``pclk`` cycles while
+  ``psel`` stays high, but the testbench's monitor opens a transfer only on a setup phase and its master waits
+  out 400 ``pclk`` cycles. The run fails from 0.820 to 0.850 ns and passes at 0.800 ns and from 0.880 ns up.
+- ``test=reset,seed=6``: the APB write that the testbench starts 8 ``clk`` cycles before ``rst_n`` falls is
+  still open when its 32-cycle ``rst_n`` pulse ends (26.7 ns at 0.833 ns), so it misses its own 2.5 ns window
+  for the first-cycle access and reports "bench: missed the first pclk cycle after rst_n". It passes at
+  0.850 ns and slower.
+
+Coverage and the mutant check need every run to pass, so they give no figure for the grade, and its mutants
+were not run. The reset runs from random start states (``make bench-reset``) and their faulty case run
+at the testbench's default period of 0.909 ns, once for both grades, since at 0.833 ns ``test=reset`` meets the
+testbench fault above. Every check of the final layouts runs on the grade's layouts
+with ``make ... GRADE=1200``, with its faulty cases, against the grade's constraints and sign-off runs. The
+grade has no utilization target, since it keeps the 1.1 GHz outline, so its utilization is reported beside the
+1.1 GHz target, and the layout check's faulty placements for the grade are a missing placement, one of another
+level and one of another core. The B0 constraint check does not apply, since the grade's limits hold 10 ps and
+100 ps in sign-off itself.

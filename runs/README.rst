@@ -2,7 +2,8 @@ Runs
 ====
 
 One row per level and run, with the commit that recorded the row's figures. Slack is worst setup slack at SS
-in ``func`` with 5% derates and 30 ps of setup uncertainty, hold the worst hold slack, and area the placed cell
+in ``func`` with 5% derates and 30 ps of setup uncertainty (the 1.2 GHz grade's rows at 0.833 ns, with 10 ps of
+hold uncertainty), hold the worst hold slack, and area the placed cell
 area with taps plus macros. A run that failed or stayed open says so in the stage column, with the checks or
 criteria it missed. A dash marks a figure that the stage reached does not give, and n/r a figure that the
 run gave but that no record kept.
@@ -400,9 +401,170 @@ run gave but that no record kept.
      - 0
      - 1,138 + 56,060
      - ``3154924``
+   * - 1.2 GHz placement
+     - ``fp_policer``
+     - placement, ideal clocks
+     - +45.8
+     - 0
+     - ``-``
+     - ``-``
+     - ``-``
+     - 4,890 + 2,247
+     - ``3721849``
+   * - 1.2 GHz placement
+     - ``fp_packer``
+     - placement, ideal clocks
+     - +95.2
+     - 0
+     - ``-``
+     - ``-``
+     - ``-``
+     - 1,832
+     - ``3721849``
+   * - 1.2 GHz placement
+     - ``fernleaf_pol``
+     - placement, ideal clocks
+     - +44.1
+     - 0
+     - ``-``
+     - ``-``
+     - ``-``
+     - 1,264 + 56,060
+     - ``3721849``
+   * - 1.2 GHz route, first
+     - ``fp_policer``
+     - stopped at the tree stage: memory inputs -6.5 ps of hold before repair, floor 15 ps
+     - +34.8
+     - 0
+     - +7.0 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``3721849``
+   * - 1.2 GHz route, trunk at the clock pin
+     - ``fp_policer``
+     - stopped at the tree stage: clock slew 122.3 ps at the pin's net; setting not kept
+     - +26.7
+     - 0
+     - +7.0 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``3721849,`` with the memory trunk on the clock pin's net
+   * - 1.2 GHz route
+     - ``fp_policer``
+     - final, flow's figures
+     - +49.3
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 5,080 + 2,247
+     - ``f54e924``
+   * - 1.2 GHz route
+     - ``fp_packer``
+     - final, flow's figures
+     - +79.3
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 1,956
+     - ``3721849``
+   * - 1.2 GHz sign-off, first
+     - ``fp_packer``
+     - SIGNOFF FAIL: bench, coverage, mutants, gatesim before the pending rows, record before the row
+     - +89.6
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 1,938
+     - ``3721849``
+   * - 1.2 GHz sign-off, first
+     - ``fp_policer``
+     - SIGNOFF FAIL: bench, coverage, mutants, gatesim, record (no row yet)
+     - +54.6
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 4,983 + 2,247
+     - ``f54e924``
+   * - 1.2 GHz route, first
+     - ``fernleaf_pol``
+     - stopped at the tree stage: setup -58.5 ps on scan inputs to u_pol3
+     - -58.5
+     - -258.8
+     - +4.8 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``f54e924``
+   * - 1.2 GHz route, tree stage floor
+     - ``fernleaf_pol``
+     - final, flow's figures; boundary skew 35.9 ps at u_pol3 (SS), over 30 ps
+     - +80.4
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - ``-``
+     - ``f54e924,`` with the tree stage's floor
+   * - 1.2 GHz drop, 1.1 GHz grid
+     - ``fernleaf_pol``
+     - power and drop only: VDD 2.455%, VSS 2.011%, 122.4 mW
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``f54e924,`` with the tree stage's floor
+   * - 1.2 GHz route
+     - ``fernleaf_pol``
+     - final, flow's figures; boundary skew 16.2 ps
+     - +94.4
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - 1,397 + 56,060
+     - ``532d2df``
+   * - 1.2 GHz sign-off, record
+     - ``fp_policer_1200``
+     - SIGNOFF OPEN: the testbench's two runs (bench, gatesim, coverage, mutants)
+     - +54.6
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 4,983 + 2,247
+     - ``532d2df``
+   * - 1.2 GHz sign-off, record
+     - ``fp_packer_1200``
+     - SIGNOFF OPEN: the testbench's two runs (bench, gatesim, coverage, mutants)
+     - +89.6
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 1,938
+     - ``532d2df``
+   * - 1.2 GHz sign-off, record
+     - ``fernleaf_pol_1200``
+     - SIGNOFF OPEN: the testbench's two runs, and levels
+     - +89.5
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 1,260 + 56,060
+     - ``532d2df``
 
 The records: 2026-12-25-trial.rst, 2026-12-25-partitions-routed.rst, 2026-12-25-signoff-first.rst,
-2026-12-25-signoff-pass.rst, 2026-12-25-b0-eco.rst, 2026-12-26-closure.rst and 2026-12-26-release-1.0.rst. The rows of sign-off runs give the sign-off command's own
+2026-12-25-signoff-pass.rst, 2026-12-25-b0-eco.rst, 2026-12-26-closure.rst, 2026-12-26-release-1.0.rst and
+2026-12-26-grade-1200.rst. The rows of sign-off runs give the sign-off command's own
 figures, from its own extraction, and the rows of the flow its own.
 
 The failed and open runs kept only the figures that their records quote. The sign-off command empties its report

@@ -1,6 +1,7 @@
 # Fernleaf-POL
 
-Fernleaf-POL is the ACL policer and metadata carrier of a line-card packet processor, in ASAP7 at 1.1 GHz.
+Fernleaf-POL is the ACL policer and metadata carrier of a line-card packet processor, in ASAP7 at 1.1 GHz,
+with a 1.2 GHz speed grade of the same RTL for the same slot.
 It takes one 128-bit descriptor per cycle from each of two ingress pipes, meters it in up to four two-rate
 three-color meters (RFC 2698, color-aware), and returns the ACL result, the meter colors and the counter
 indices in two 64-bit extension words with a CRC-16, exactly 17 cycles later. It is built as a top level
@@ -69,16 +70,55 @@ These are the sign-off goals on die area at each level.
 | B0: hold uncertainty 10 ps, transition 100 ps | SIGNOFF PASS, at most 3% of instances | PASS at all three levels; 1.85%, 1.88%, 1.37%; hold at FF +6.7, +4.4, +7.5 ps | sign-off, `make check-b0-constraints` |
 | B0 hold buffers | under 10% of cell area | policer 2.2%, packer 2.9%, top 5.8%, chip 2.5% | `make b0-checks` |
 
+## 1.2 GHz grade
+
+The 1.2 GHz grade is the frozen RTL laid out again at a `clk` period of 0.833 ns, with the B0 stepping's 10 ps of
+hold uncertainty and 100 ps of maximum transition from its first run, in the 1.1 GHz outlines
+(runs/2026-12-26-grade-1200.rst). Its configurations are `signoff/LEVEL_1200.toml`, with the locked limits of
+the same name, and `make ... GRADE=1200` builds it in build/1200.
+
+**The 1.2 GHz grade is not signed off.** Its whole sign-off runs are SIGNOFF OPEN at every level: two runs of the
+locked testbench fail at 0.833 ns, on the RTL as on every netlist, from the testbench's own APB and reset
+sequencing (`test=apb,seed=4` starts a transfer with no setup phase at a `pclk` edge; `test=reset,seed=6` outlasts
+its own window), so sign-off's bench, gate simulation, coverage and mutant checks stay open, and with them the
+top's levels check and the grade's release bars. Every other check passed at every level. The rows and the
+evidence are in signoff/pending and the run record. The testbench is locked and stays as it is.
+
+Closed for the grade: timing at SS and FF in both modes, clock slew, port skew, boundary skew, electrical,
+equivalence, crossings, placement, routing, grid, drop, DRC, LVS and the die-area goals, by sign-off, and the
+project's own checks below. Open: the testbench's two runs (above); the top's drop is 2.455% of its 2.5% with
+the 1.1 GHz grid, which was not strengthened since it holds.
+
+| Target | Required | Measured, 1.2 GHz | 1.1 GHz (A0) |
+|---|---|---|---|
+| whole sign-off run, both modes, SS, TT and FF | SIGNOFF PASS | OPEN at all three levels (testbench only) | PASS |
+| setup slack at SS, `func` | met | policer +54.6 ps, packer +89.6 ps, top +89.5 ps | +50.5, +127.8, +115.2 ps |
+| hold slack at FF, 10 ps uncertainty, both modes | met | policer +7.3 ps, packer +5.3 ps, top +6.3 ps | +4.1, +6.9, +3.9 ps (5 ps) |
+| static IR drop | 2.5% top, 0.5% per partition | top 2.455%, policer 0.339%, packer 0.278% | 2.259%, 0.365%, 0.221% |
+| power | estimate | top 122.4 mW (policer 27.26 mW, packer 5.78 mW) | 112.2 mW |
+| skew across partition boundaries, SS and FF | held to 30 ps | 16.2 ps at SS, 15.7 ps at FF | 21.7, 15.7 ps |
+| die area | the 1.1 GHz outlines | 13,188.3 / 3,306.7 / 77,460.7 um2 | the same |
+| cells at synthesis | | 25,274 / 8,268 / 3,166 | 24,481 / 8,245 / 3,160 |
+| throughput, latency | 100%, at most 20 cycles | 100%, 17 | 100%, 17 |
+
+These figures come from the `--record` runs of commit `532d2df`, recorded in runs/signoff.csv by commit
+`9438ee5`.
+
 ## Sign-off
 
 The project's sign-off is the installed `signoff` command, which the project needs and does not contain.
-Each level has its configuration in signoff/ (`fp_policer.toml`, `fp_packer.toml`, `fernleaf_pol.toml`),
-which includes the locked limits of the same name. Only SIGNOFF PASS at every level counts as signed off.
-Items not met stand in signoff/pending, which is empty at present and then absent. `make signoff` rebuilds
-every level from its sources to GDS, runs the whole sign-off command at each level, partitions first, and then
-the own checks of the final layouts, each also on a faulty case that it must refuse, for A0 and then for B0,
-and writes the hand-off views. `make release` runs `make signoff` and then sign-off's release bars
-(`signoff run --release`) at all six configurations.
+Each level has its configuration in signoff/ for each grade and revision (`fp_policer.toml`, `fp_packer.toml`,
+`fernleaf_pol.toml`, the B0 files `*_b0.toml` and the 1.2 GHz grade's `*_1200.toml`), which includes the locked
+limits of its grade. Only SIGNOFF PASS at every level counts as signed off. Items not met stand in
+signoff/pending: the 1.2 GHz grade's testbench runs and, as the project's own rows, its release bars.
+`make signoff` rebuilds every level of the 1.1 GHz grade from its sources to GDS, runs the whole sign-off command
+at each level, partitions first, and then the own checks of the final layouts, each also on a faulty case that
+it must refuse, for A0 and then for B0, and writes the hand-off views. `make signoff GRADE=1200` does the same
+for the 1.2 GHz grade. `make release` runs both grades side by side, hands off both, and then runs sign-off's
+release bars (`signoff run --release`) at all nine configurations.
+
+The 1.2 GHz grade's sign-off configurations and design descriptions are written by scripts/grade_config.py from
+the 1.1 GHz ones, and `make check-grade-configs` holds them to it.
 
 ## Building and testing
 
@@ -87,6 +127,7 @@ at every level, the mutant check at the top, the policer's flow through placemen
 equivalence of that netlist with the RTL, the floorplan checker, every level routed to GDS (the top against
 the routed partitions), early sign-off on every placed level, the own checks of the final layouts, each also
 on its faulty case, and the B0 ECO with the sign-off frozen and goal checks and the own checks on its layouts.
+For the 1.2 GHz grade it checks the three configurations against the lock and against their generator.
 Flat timing and its faulty cases need each level's whole sign-off run, so only `make signoff` runs them.
 
 | Command | Result |
@@ -103,12 +144,14 @@ Flat timing and its faulty cases need each level's whole sign-off run, so only `
 | `make bump-sources` | the top's feed points under the bumps, written into its sign-off configuration |
 | `make b0` | the B0 ECO on every routed level, with its final databases, GDS and views in build/b0 |
 | `make b0-checks` | every own check of the final layouts, on the B0 layouts |
-| `make handoff` | database, GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone constraints and a manifest of A0 and B0 in build/handoff |
+| `make handoff` | database, GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone constraints and a manifest of A0, B0 and the 1.2 GHz grade in build/handoff |
 | `make pictures` | the layout picture of each level in doc/images |
 | `make bench-reset` | the bench's reset and preset runs from random start states at three seeds each |
 | `make check-b0-constraints` | B0's hold uncertainty and transition limit in every B0 mode file |
 | `make signoff` | every level rebuilt to GDS, the whole sign-off run at each, every own check, then the same for B0, and the hand-off views |
-| `make release` | `make signoff`, then the release bars at every level of both revisions |
+| `make ... GRADE=1200` | any target above for the 1.2 GHz grade, in build/1200 (`make signoff GRADE=1200`, `make check-layout-all GRADE=1200`) |
+| `make check-grade-configs` | the 1.2 GHz grade's configurations as scripts/grade_config.py writes them |
+| `make release` | both grades' `make signoff` side by side, the hand-off of both, then the release bars at all nine configurations |
 | `make ci` | the test command above |
 
 build/ should be a link to a folder outside the repository, so that a clean checkout starts empty. The tools
