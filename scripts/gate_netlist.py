@@ -148,8 +148,8 @@ def is_buffer(instance):
     return instance.cell.startswith("BUF")
 
 
-# the scan flop or scan output after a scan flop, through buffers
-def scan_successor(instance, loads):
+# the scan flop or scan output after a scan flop, through buffers or the cells that through accepts
+def scan_successor(instance, loads, through=is_buffer):
     found = []
     pending = [instance.pins["QN"]]
     while pending:
@@ -159,28 +159,28 @@ def scan_successor(instance, loads):
         for load, name in loads.get(net, []):
             if load.cell.startswith("SDF") and name == "SI":
                 found.append(load)
-            elif is_buffer(load):
+            elif through(load) and name == "A":
                 pending.append(load.pins["Y"])
     return found
 
 
 # the scan input of the flop before this one, None for the first flop of a chain
-def scan_predecessor_input(instance, drivers):
+def scan_predecessor_input(instance, drivers, through=is_buffer):
     net = instance.pins["SI"]
     while net in drivers:
         driver, _ = drivers[net]
         if driver.cell.startswith("SDF"):
             return driver.pins["SI"]
-        if not is_buffer(driver):
+        if not through(driver):
             return None
         net = driver.pins["A"]
     return None
 
 
-def scan_chain_of(instance, loads):
+def scan_chain_of(instance, loads, through=is_buffer):
     current = instance
     for _ in range(1_000_000):
-        following = scan_successor(current, loads)
+        following = scan_successor(current, loads, through)
         if len(following) != 1:
             return None
         if isinstance(following[0], str):

@@ -39,57 +39,15 @@ def is_repeater(instance):
     return gate.is_buffer(instance) or instance.cell.startswith("INV")
 
 
-# the scan flop or scan output after a scan flop, through buffers and inverters
-def scan_successor(instance, loads):
-    found = []
-    pending = [instance.pins["QN"]]
-    while pending:
-        net = pending.pop()
-        if re.fullmatch(r"scan_out\[\d+\]", net):
-            found.append(net)
-        for load, name in loads.get(net, []):
-            if load.cell.startswith("SDF") and name == "SI":
-                found.append(load)
-            elif is_repeater(load) and name == "A":
-                pending.append(load.pins["Y"])
-    return found
-
-
-# the scan input of the flop before this one through buffers and inverters, None for the first flop of a chain
-def scan_predecessor_input(instance, drivers):
-    net = instance.pins["SI"]
-    while net in drivers:
-        driver, _ = drivers[net]
-        if driver.cell.startswith("SDF"):
-            return driver.pins["SI"]
-        if not is_repeater(driver):
-            return None
-        net = driver.pins["A"]
-    return None
-
-
-def scan_chain_of(instance, loads):
-    current = instance
-    for _ in range(1_000_000):
-        following = scan_successor(current, loads)
-        if len(following) != 1:
-            return None
-        if isinstance(following[0], str):
-            return int(re.search(r"\d+", following[0]).group())
-        current = following[0]
-    return None
-
-
 # the middle scan flop takes the scan input of the flop before it, which shortens its chain by one
 # A link through buffers alone is taken first, and one through inverters only where no chain has such a link.
 def skip_one_flop(top):
     drivers, loads = gate.drivers_and_loads(top)
     flops = [instance for instance in top.instances if instance.cell.startswith("SDF")]
-    walks = [(gate.scan_predecessor_input, gate.scan_chain_of), (scan_predecessor_input, scan_chain_of)]
-    for predecessor_input, chain_of in walks:
+    for through in (gate.is_buffer, is_repeater):
         for flop in flops[len(flops) // 2:]:
-            before = predecessor_input(flop, drivers)
-            chain = chain_of(flop, loads)
+            before = gate.scan_predecessor_input(flop, drivers, through)
+            chain = gate.scan_chain_of(flop, loads, through)
             if before is not None and chain is not None:
                 print(f"fault: {flop.name.strip()} skipped, so chain {chain} is one shorter")
                 return gate.reconnect(top.text, flop, "SI", before), chain
