@@ -100,9 +100,16 @@ the 1.1 GHz grid, which was not strengthened since it holds.
 | die area | the 1.1 GHz outlines | 13,188.3 / 3,306.7 / 77,460.7 um2 | the same |
 | cells at synthesis | | 25,274 / 8,268 / 3,166 | 24,481 / 8,245 / 3,160 |
 | throughput, latency | 100%, at most 20 cycles | 100%, 17 | 100%, 17 |
+| clock slew, every tree pin, each corner and mode | at most 100 ps | policer 77.0 ps, packer 69.2 ps, top 78.5 ps | 76.9, 65.5, 77.4 ps |
+| flat timing across the levels, both modes | met | setup +49.3 ps at SS, hold +6.2 ps at FF; across boundaries +123.7 ps and +44.2 ps | +47.2, +4.2; +114.7, +31.7 ps |
+| scan shift through every chain, four-state reset check | pass | pass at every level (4, 2 and 21 chains) | pass |
+| utilization at placement (routed) | no target: the 1.1 GHz outlines | policer 56.9% (58.4%), packer 60.9% (65.0%) | 53.2% (54.4%), 57.9% (61.2%) |
+| SLVT share | at most 25% of cells | policer 6.6%, packer 0.5%, top 13.9%, chip 6.6% | 6.0, 0.4, 8.1, 5.8% |
+| hold buffers, counted from the repair's lists | under 10% of cell area | policer 1.7%, packer 3.9%, top 4.9%, chip 2.1% | 1.3, 2.2, 5.1, 1.6% |
 
-These figures come from the `--record` runs of commit `532d2df`, recorded in runs/signoff.csv by commit
-`9438ee5`.
+The sign-off figures come from the `--record` runs of commit `532d2df`, recorded in runs/signoff.csv by commit
+`9438ee5`, and the own checks' from `make signoff GRADE=1200` on the same layouts at commit `8e27ab0`, which also
+repeated those sign-off runs and passed every own check and faulty case and the grade's hand-off.
 
 ## Sign-off
 
