@@ -22,6 +22,7 @@ step() {
     if "$@" >"$logs/$name.log" 2>&1; then
         echo "pass  $name ($((SECONDS - start)) s)"
     elif listed_miss "$name"; then
+        echo "$name" >> "$logs/missed"
         echo "miss  $name ($((SECONDS - start)) s), listed in signoff/pending"
         tail -n 4 "$logs/$name.log" | sed 's/^/      /'
     else
@@ -119,6 +120,10 @@ if [ "$release" != 1 ]; then
         echo "signoff: failed: $(tr '\n' ' ' < "$logs/failed")"
         exit 1
     fi
+    if [ -s "$logs/missed" ]; then
+        echo "signoff: every step passed but the listed misses: $(tr '\n' ' ' < "$logs/missed")"
+        exit 0
+    fi
     echo "signoff: every step passed"
     exit 0
 fi
@@ -163,5 +168,10 @@ verdicts $a0_configurations $grade_configurations
 if [ -s "$logs/failed" ]; then
     echo "release: failed: $(tr '\n' ' ' < "$logs/failed")"
     exit 1
+fi
+missed=$(cat build/signoff_logs/missed build/signoff_logs_1200/missed "$logs/missed" 2>/dev/null | tr '\n' ' ')
+if [ -n "$missed" ]; then
+    echo "release: every step passed but the listed misses: $missed"
+    exit 0
 fi
 echo "release: every step passed"
