@@ -151,5 +151,6 @@ after its own 2.5 ns window. It passes at 0.850 ns and slower and fails at 0.833
 Not run or not checked
 ----------------------
 
-- The drop was not estimated at placement, only judged on the routed top.
+- The drop was not estimated at placement. Sign-off's drop check on a copy of the top's configuration that named
+  the placed DEF stopped with "extraction found no routed net", so the drop was judged on the routed top only.
 - No RTL change was made for the grade, so no patch, review row or equivalence of a patched RTL exists.

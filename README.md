@@ -17,15 +17,27 @@ clean checkout (`make release`), the hand-off views that `make handoff` writes, 
 `make release THREADS=4` on a clean clone of that commit gave SIGNOFF PASS at all six runs (three levels in
 each revision), the record compared, passed every own check and faulty case, wrote the hand-off views, and
 passed sign-off's release bars at all six, in 114 minutes (runs/2026-12-26-release-1.0.rst). The commits after
-it change only documents and run records.
+it, up to release 1.1, add the 1.2 GHz grade, and the 1.1 GHz levels rebuilt with their scripts are the same
+databases, byte for byte.
+
+## Release 1.1
+
+Release 1.1 is commit `caac28a`. It adds the 1.2 GHz grade to release 1.0, whose RTL, configurations and
+figures it keeps. `make release THREADS=4` on a clean clone of that commit rebuilt both grades to GDS, ran the
+whole sign-off at all nine configurations with the record compared (pass at all nine), passed every own check and
+faulty case, wrote the hand-off views of both grades, and ran the release bars at all nine, in 117 minutes
+(runs/2026-12-26-release-1.1.rst). The six 1.1 GHz configurations gave SIGNOFF PASS and release-bar PASS. The
+three 1.2 GHz configurations gave SIGNOFF OPEN and release-bar FAIL on the testbench's two runs alone, so the
+1.2 GHz grade is not signed off (below). The commits after it change only documents and run records.
 
 ## Status
 
-Closed: every level of both revisions gives SIGNOFF PASS in a whole sign-off run in both modes, `func` and
+The 1.1 GHz grade (A0 and B0) is signed off. Closed: every level of both revisions gives SIGNOFF PASS in a whole sign-off run in both modes, `func` and
 `shift`, at SS, TT and FF, with the outline at RTL freeze as a goal, and every own check and faulty case
 passes. The runs of commit `28a184d`, recorded in runs/signoff.csv by commit `3154924`, give the figures
-below (runs/2026-12-26-closure.rst), and the release run of commit `3154924` repeated every one of them.
-Nothing stands in signoff/pending.
+below (runs/2026-12-26-closure.rst), and the release runs of commits `3154924` and `caac28a` repeated every one
+of them.
+No row of signoff/pending names a 1.1 GHz configuration: its rows are the 1.2 GHz grade's (below).
 
 Open, and known weaknesses (doc/verification.rst lists them in full):
 
@@ -109,7 +121,8 @@ the 1.1 GHz grid, which was not strengthened since it holds.
 
 The sign-off figures come from the `--record` runs of commit `532d2df`, recorded in runs/signoff.csv by commit
 `9438ee5`, and the own checks' from `make signoff GRADE=1200` on the same layouts at commit `8e27ab0`, which also
-repeated those sign-off runs and passed every own check and faulty case and the grade's hand-off.
+repeated those sign-off runs and passed every own check and faulty case and the grade's hand-off. The release 1.1
+run of commit `caac28a` repeated them all.
 
 ## Sign-off
 
