@@ -545,6 +545,9 @@ and mutant checks open at every level, and every other check passed.
    * - placed cells with buffers, taps aside (sign-off's count)
      - 29,959, 10,040, 8,982
      - 38,351, 11,464, 9,535
+   * - hold buffers from the repair's lists, share of cell area (policer, packer, top, chip)
+     - 1.3, 2.2, 5.1, 1.6%
+     - 1.7, 3.9, 4.9, 2.1% (1,097, 906 and 746 cells)
    * - power of the block at TT on the workload (policer, packer)
      - 112.2 mW (25.12, 5.32 mW)
      - 122.4 mW (27.26, 5.78 mW)
