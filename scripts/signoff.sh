@@ -10,6 +10,10 @@ grade=${GRADE:-}
 release=${RELEASE:-0}
 export THREADS=${THREADS:-4}
 
+# The checks take their layouts, constraints and sign-off runs from the GRADE of each make below, so the roots
+# and suffixes that the make which started this script exports for its own grade must not reach them.
+unset LAYOUT_ROOT FLOW_ROOT SDC_SUFFIX SIGNOFF_SUFFIX
+
 # a step that fails under a row of its own name in signoff/pending is a listed miss, and fails nothing
 listed_miss() {
     [ -f signoff/pending ] && grep -qE "^$1([[:space:]]|$)" signoff/pending
@@ -129,7 +133,8 @@ if [ "$release" != 1 ]; then
 fi
 
 # A release: both grades side by side, each at THREADS, then the hand-off of both and the release bars at
-# every configuration, partitions first, each into a folder of its own beside the runs above.
+# every configuration, the tops with the small packers and then the policers, each into a folder of its own
+# beside the runs above.
 make sram-view > /dev/null
 grade_chain "" > build/signoff_chain.log 2>&1 &
 first=$!
@@ -154,8 +159,8 @@ echo
 step handoff make handoff
 
 if [ ! -s "$logs/failed" ]; then
-    for group in "fp_policer fp_packer fp_policer_b0" "fp_packer_b0 fp_policer_1200 fp_packer_1200" \
-            "fernleaf_pol fernleaf_pol_b0 fernleaf_pol_1200"; do
+    for group in "fernleaf_pol fernleaf_pol_b0 fernleaf_pol_1200 fp_packer fp_packer_b0 fp_packer_1200" \
+            "fp_policer fp_policer_b0 fp_policer_1200"; do
         for level in $group; do
             step "release-$level" release_level "$level" &
         done
