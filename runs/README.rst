@@ -561,7 +561,7 @@ run gave but that no record kept.
      - 0
      - 1,260 + 56,060
      - ``532d2df``
-   * - release 1.1, clean clone
+   * - release 1.1, first clean clone
      - ``fp_policer``
      - sign-off and release bars, SIGNOFF PASS, record compared
      - +50.5
@@ -571,7 +571,7 @@ run gave but that no record kept.
      - 0
      - 4,481 + 2,247
      - ``caac28a``
-   * - release 1.1, clean clone
+   * - release 1.1, first clean clone
      - ``fp_packer``
      - sign-off and release bars, SIGNOFF PASS, record compared
      - +127.8
@@ -581,7 +581,7 @@ run gave but that no record kept.
      - 0
      - 1,823
      - ``caac28a``
-   * - release 1.1, clean clone
+   * - release 1.1, first clean clone
      - ``fernleaf_pol``
      - sign-off and release bars, SIGNOFF PASS, record compared
      - +115.2
@@ -591,7 +591,7 @@ run gave but that no record kept.
      - 0
      - 1,128 + 56,060
      - ``caac28a``
-   * - release 1.1, clean clone
+   * - release 1.1, first clean clone
      - ``fp_policer_b0``
      - sign-off and release bars, SIGNOFF PASS, record compared
      - +50.5
@@ -601,7 +601,7 @@ run gave but that no record kept.
      - 0
      - 4,522 + 2,247
      - ``caac28a``
-   * - release 1.1, clean clone
+   * - release 1.1, first clean clone
      - ``fp_packer_b0``
      - sign-off and release bars, SIGNOFF PASS, record compared
      - +127.8
@@ -611,7 +611,7 @@ run gave but that no record kept.
      - 0
      - 1,837
      - ``caac28a``
-   * - release 1.1, clean clone
+   * - release 1.1, first clean clone
      - ``fernleaf_pol_b0``
      - sign-off and release bars, SIGNOFF PASS, record compared
      - +115.2
@@ -621,6 +621,96 @@ run gave but that no record kept.
      - 0
      - 1,138 + 56,060
      - ``caac28a``
+   * - release 1.1, first clean clone
+     - ``fp_policer_1200``
+     - SIGNOFF OPEN (the testbench's two runs), release bars FAIL on them, record compared; its own checks read the 1.1 GHz layouts
+     - +54.6
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 4,983 + 2,247
+     - ``caac28a``
+   * - release 1.1, first clean clone
+     - ``fp_packer_1200``
+     - SIGNOFF OPEN (the testbench's two runs), release bars FAIL on them, record compared; its own checks read the 1.1 GHz layouts
+     - +89.6
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 1,938
+     - ``caac28a``
+   * - release 1.1, first clean clone
+     - ``fernleaf_pol_1200``
+     - SIGNOFF OPEN (the testbench's two runs), release bars FAIL on them, record compared; its own checks read the 1.1 GHz layouts
+     - +89.5
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 1,260 + 56,060
+     - ``caac28a``
+   * - release 1.1, clean clone
+     - ``fp_policer``
+     - sign-off and release bars, SIGNOFF PASS, record compared
+     - +50.5
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0
+     - 4,481 + 2,247
+     - ``3d32ddf``
+   * - release 1.1, clean clone
+     - ``fp_packer``
+     - sign-off and release bars, SIGNOFF PASS, record compared
+     - +127.8
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 1,823
+     - ``3d32ddf``
+   * - release 1.1, clean clone
+     - ``fernleaf_pol``
+     - sign-off and release bars, SIGNOFF PASS, record compared
+     - +115.2
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 1,128 + 56,060
+     - ``3d32ddf``
+   * - release 1.1, clean clone
+     - ``fp_policer_b0``
+     - sign-off and release bars, SIGNOFF PASS, record compared
+     - +50.5
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 4,522 + 2,247
+     - ``3d32ddf``
+   * - release 1.1, clean clone
+     - ``fp_packer_b0``
+     - sign-off and release bars, SIGNOFF PASS, record compared
+     - +127.8
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 1,837
+     - ``3d32ddf``
+   * - release 1.1, clean clone
+     - ``fernleaf_pol_b0``
+     - sign-off and release bars, SIGNOFF PASS, record compared
+     - +115.2
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 1,138 + 56,060
+     - ``3d32ddf``
    * - release 1.1, clean clone
      - ``fp_policer_1200``
      - SIGNOFF OPEN (the testbench's two runs), release bars FAIL on them, record compared
@@ -630,7 +720,7 @@ run gave but that no record kept.
      - 0
      - 0
      - 4,983 + 2,247
-     - ``caac28a``
+     - ``3d32ddf``
    * - release 1.1, clean clone
      - ``fp_packer_1200``
      - SIGNOFF OPEN (the testbench's two runs), release bars FAIL on them, record compared
@@ -640,7 +730,7 @@ run gave but that no record kept.
      - 0
      - 0
      - 1,938
-     - ``caac28a``
+     - ``3d32ddf``
    * - release 1.1, clean clone
      - ``fernleaf_pol_1200``
      - SIGNOFF OPEN (the testbench's two runs), release bars FAIL on them, record compared
@@ -650,7 +740,7 @@ run gave but that no record kept.
      - 0
      - 0
      - 1,260 + 56,060
-     - ``caac28a``
+     - ``3d32ddf``
 
 The records: 2026-12-25-trial.rst, 2026-12-25-partitions-routed.rst, 2026-12-25-signoff-first.rst,
 2026-12-25-signoff-pass.rst, 2026-12-25-b0-eco.rst, 2026-12-26-closure.rst, 2026-12-26-release-1.0.rst,

@@ -22,11 +22,12 @@ databases, byte for byte.
 
 ## Release 1.1
 
-Release 1.1 is commit `caac28a`. It adds the 1.2 GHz grade to release 1.0, whose RTL, configurations and
+Release 1.1 is commit `3d32ddf`. It adds the 1.2 GHz grade to release 1.0, whose RTL, configurations and
 figures it keeps. `make release THREADS=4` on a clean clone of that commit rebuilt both grades to GDS, ran the
 whole sign-off at all nine configurations with the record compared (pass at all nine), passed every own check and
-faulty case, wrote the hand-off views of both grades, and ran the release bars at all nine, in 117 minutes
-(runs/2026-12-26-release-1.1.rst). The six 1.1 GHz configurations gave SIGNOFF PASS and release-bar PASS. The
+faulty case, wrote the hand-off views of both grades, and ran the release bars at all nine, in 126 minutes
+(runs/2026-12-26-release-1.1.rst). A first such run, on commit `caac28a`, had pointed the 1.2 GHz grade's own
+checks at the 1.1 GHz layouts, which `3d32ddf` fixed. The six 1.1 GHz configurations gave SIGNOFF PASS and release-bar PASS. The
 three 1.2 GHz configurations gave SIGNOFF OPEN and release-bar FAIL on the testbench's two runs alone, so the
 1.2 GHz grade is not signed off (below). The commits after it change only documents and run records.
 
@@ -35,7 +36,7 @@ three 1.2 GHz configurations gave SIGNOFF OPEN and release-bar FAIL on the testb
 The 1.1 GHz grade (A0 and B0) is signed off. Closed: every level of both revisions gives SIGNOFF PASS in a whole sign-off run in both modes, `func` and
 `shift`, at SS, TT and FF, with the outline at RTL freeze as a goal, and every own check and faulty case
 passes. The runs of commit `28a184d`, recorded in runs/signoff.csv by commit `3154924`, give the figures
-below (runs/2026-12-26-closure.rst), and the release runs of commits `3154924` and `caac28a` repeated every one
+below (runs/2026-12-26-closure.rst), and the release runs of commits `3154924` and `3d32ddf` repeated every one
 of them.
 No row of signoff/pending names a 1.1 GHz configuration: its rows are the 1.2 GHz grade's (below).
 
@@ -122,7 +123,7 @@ the 1.1 GHz grid, which was not strengthened since it holds.
 The sign-off figures come from the `--record` runs of commit `532d2df`, recorded in runs/signoff.csv by commit
 `9438ee5`, and the own checks' from `make signoff GRADE=1200` on the same layouts at commit `8e27ab0`, which also
 repeated those sign-off runs and passed every own check and faulty case and the grade's hand-off. The release 1.1
-run of commit `caac28a` repeated them all.
+run of commit `3d32ddf` repeated them all.
 
 ## Sign-off
 
