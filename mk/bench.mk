@@ -1,5 +1,5 @@
 # reset runs of the top's RTL bench from random start states, and a faulty copy that they must catch
-.PHONY: bench-reset bench-reset-bad
+.PHONY: bench-reset bench-reset-bad bench-periods bench-periods-ci bench-protocol-bad
 
 include tools/bench.mk
 
@@ -70,3 +70,49 @@ bench-reset-bad: $(BENCH_OUT)/faulty.f
 	else echo "failed $$run, zero start, so the fault does not rest on the start state: $$log"; wrong=$$((wrong + 1)); fi; \
 	if [ $$wrong -ne 0 ]; then echo "the faulty copy gave $$wrong unexpected results"; exit 1; fi; \
 	echo "missing reset of tick_q: caught from random starts only"
+
+# the run list at clk periods around both grades', at its own seeds and two more
+BENCH_PERIODS := 0.800 0.810 0.820 0.830 0.833 0.840 0.850 0.860 0.870 0.880 0.890 0.900 0.909 0.910 0.920 \
+    0.930 0.940 0.950
+BENCH_PERIODS_CI := 0.800 0.833 0.909 0.950
+BENCH_JOBS ?= 8
+bench_periods = python3 scripts/bench_periods.py --design $(BENCH_DESIGN) --sim '$(BENCH_SIM)' \
+    --random-start '$(call bench_random_start,{seed},$(BENCH_DUT))' --top $(BENCH_TOP) --cells $(BENCH_CELLS) \
+    --jobs $(BENCH_JOBS)
+
+bench-periods: $(BENCH_OUT)/rtl.f scripts/bench_periods.py
+	$(bench_periods) --files $< --periods '$(BENCH_PERIODS)' --out $(BENCH_OUT)/periods
+
+bench-periods-ci: $(BENCH_OUT)/rtl.f scripts/bench_periods.py
+	$(bench_periods) --files $< --periods '$(BENCH_PERIODS_CI)' --out $(BENCH_OUT)/periods_ci
+
+# Copies of the bench with the APB master's old start of a back-to-back transfer away from a completion, one
+# with the monitor's check of when the bus changes taken out as well. Each must fail at 0.833 ns on test=apb
+# seed 4 with its own message.
+BENCH_PROTOCOL := $(BENCH_OUT)/protocol
+BENCH_PROTOCOL_START := s/if (!back_to_back || \$$realtime != pclk_fall_time) begin/if (!back_to_back) begin/
+BENCH_PROTOCOL_EDGE := s/if (\$$realtime > 0.0 \&\& \$$realtime != pclk_fall_time) begin/if (1'b0) begin/
+
+$(BENCH_PROTOCOL)/%/fernleaf_pol_tb.sv: tb/fernleaf_pol_tb.sv mk/bench.mk
+	@mkdir -p $(@D)
+	sed -e '$(BENCH_PROTOCOL_START)' $(if $(filter edge,$*),-e "$(BENCH_PROTOCOL_EDGE)") $< > $@
+	@[ "$$(diff $< $@ | grep -c '^>')" -eq $(if $(filter edge,$*),2,1) ] || { echo "$@ does not hold the faulty lines"; exit 1; }
+
+$(BENCH_PROTOCOL)/%/rtl.f: $(BENCH_OUT)/rtl.f $(BENCH_PROTOCOL)/%/fernleaf_pol_tb.sv
+	sed 's|^tb/fernleaf_pol_tb.sv$$|$(BENCH_PROTOCOL)/$*/fernleaf_pol_tb.sv|' $< > $@
+	@grep -qx '$(BENCH_PROTOCOL)/$*/fernleaf_pol_tb.sv' $@ || { echo "$@ does not name the faulty copy"; exit 1; }
+
+bench-protocol-bad: $(foreach copy,start edge,$(BENCH_PROTOCOL)/$(copy)/rtl.f $(BENCH_PROTOCOL)/$(copy)/fernleaf_pol_tb.sv) \
+    scripts/bench_periods.py
+	@wrong=0; \
+	for copy in start edge; do \
+	    case $$copy in start) expected='bench: APB select or enable changed at [0-9]+ ps, away from a falling pclk edge';; \
+	        edge) expected='bench: psel and penable high at the pclk edge of [0-9]+ ps with no transfer open';; esac; \
+	    out=$(BENCH_PROTOCOL)/$$copy/runs; \
+	    if $(bench_periods) --files $(BENCH_PROTOCOL)/$$copy/rtl.f --periods 0.833 --seed-offsets 0 --only apb.4 \
+	        --out $$out; then echo "missed: the copy $$copy passed"; wrong=$$((wrong + 1)); \
+	    elif grep -qE "^BENCH FAIL: $$expected" $$out/apb.4.0.833.log; then \
+	        echo "caught, copy $$copy: $$(grep -m 1 '^BENCH FAIL' $$out/apb.4.0.833.log)"; \
+	    else echo "the copy $$copy failed without the message '$$expected'"; wrong=$$((wrong + 1)); fi; \
+	done; \
+	[ $$wrong -eq 0 ]

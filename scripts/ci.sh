@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # the project's test command: sign-off groups that need no layout (coverage among them), the lock of the
-# 1.2 GHz grade's configurations, the policer's flow through global placement, equivalence, early sign-off,
+# 1.2 GHz grade's configurations, the RTL bench at four clk periods, the policer's flow through global placement, equivalence, early sign-off,
 # the floorplan checker, every level routed with the own checks of the final layouts, and the B0 ECO with its
 # frozen cells and the same checks
 set -uo pipefail
@@ -54,6 +54,10 @@ step grade-configs-bad make check-grade-configs-bad
 # the reset runs of the RTL bench from random start states, and a reset fault that they must catch
 step bench-reset make bench-reset
 step bench-reset-bad make bench-reset-bad
+
+# the run list at four clk periods and three seeds, and the bench's own APB check on its old sequencing
+step bench-periods make bench-periods-ci BENCH_JOBS="$jobs"
+step bench-protocol-bad make bench-protocol-bad
 
 step mutants signoff run signoff/fernleaf_pol.toml -j "$jobs" --only mutants --out build/signoff/fernleaf_pol.mutants
 

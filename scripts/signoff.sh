@@ -63,10 +63,12 @@ grade_chain() {
         step "signoff-$level$suffix" signoff_level "$level$suffix"
     done
 
-    # the RTL bench's reset runs serve both grades, and run once in a release
+    # the RTL bench's reset runs and period sweep serve both grades, and run once in a release
     if [ "$release" != 1 ] || [ -z "$grade" ]; then
         step bench-reset make bench-reset
         step bench-reset-bad make bench-reset-bad
+        step bench-periods make bench-periods
+        step bench-protocol-bad make bench-protocol-bad
     fi
     step scan-shift make $g scan-shift-all
     step reset-check make $g reset-check-all
