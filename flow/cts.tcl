@@ -135,8 +135,24 @@ if {[llength $memories]} {
     }
     set trunk_x [expr {([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x]) / 2}]
     set trunk_y [tcl::mathfunc::max {*}$pin_y]
-    insert_buffer -buffer_cell $sram_trunk_buffer -load_pins $load_pins -location [list $trunk_x $trunk_y] \
-        -buffer_name sram_clock_trunk -net_name sram_clock_trunk
+    set trunk [insert_buffer -buffer_cell $sram_trunk_buffer -load_pins $load_pins -location [list $trunk_x $trunk_y] \
+        -buffer_name sram_clock_trunk -net_name sram_clock_trunk]
+    # A tap buffer, where the settings name one, drives the trunk from beside the tree's own buffer on the
+    # tap net, so that the tap net gains one input and the long wire down to the row carries the trunk alone.
+    if {[info exists sram_tap_buffer]} {
+        set trunk_inst [$block findInst [get_full_name $trunk]]
+        foreach iterm [$tap_net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && $inst ne $trunk_inst && [regexp {^BUF} [[$inst getMaster] getName]]} {
+                set box [$inst getBBox]
+                break
+            }
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell $sram_tap_buffer -load_pins [get_pins [get_full_name $trunk]/A] -location [list $x $y] \
+            -buffer_name sram_clock_tap -net_name sram_clock_tap
+    }
     # Each memory's buffer stands on the first pair of vertical supply straps in its pin channel that clears
     # the halo. At the end of a channel row, next to the memory, the rails are fed from one side only, and
     # the buffers there drew the partition's largest drop (0.54 % on VSS against its 0.5 %).
