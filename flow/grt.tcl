@@ -45,6 +45,12 @@ detailed_placement
 global_connect
 
 # The router writes the congestion report only where overflow is left, and the stage counts its entries.
+# It also keeps the first route's overflow markers in the database and writes them into the second route's
+# report, so they are cleared first.
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+}
 file delete $build/reports/congestion.rpt
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 file delete $build/reports/check_placement_grt.rpt
