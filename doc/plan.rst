@@ -504,10 +504,11 @@ the budgets from one table of both grades, so the grades cannot drift apart.
      - clock slew at every tree pin, boundary skew between the registers on both sides of a partition's pins
        at SS and FF, as at 1.1 GHz
      - 100 ps, 30 ps
-   * - memory inputs before hold repair
-     - the register tree came out about 30 ps shorter than at 1.1 GHz while the memories' branch kept its
-       delay, and hold uncertainty is 10 ps, so their inputs get delay cells where hold repair finds them short
-     - at least -10 ps
+   * - memory clock tap
+     - the register tree is about 30 ps shorter than at 1.1 GHz and hold uncertainty is 10 ps, so the memories'
+       branch is fed from the clock pin's net through a tap buffer beside the root buffer, with SLVT buffers,
+       to keep 15 ps of hold slack at the memory inputs without delay cells
+     - own branch from the clock pin
 
 The cores keep the 1.1 GHz outlines, which 53% (policer) and 58% (packer) sized from the 1.1 GHz netlists. The
 grade's netlists are larger, since synthesis at 0.833 ns spends area on speed, so its utilization follows from
