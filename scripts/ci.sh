@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # the project's test command: sign-off groups that need no layout (coverage among them), the lock of the
-# 1.2 GHz grade's configurations, the RTL bench at four clk periods, the policer's flow through global placement, equivalence, early sign-off,
-# the floorplan checker, every level routed with the own checks of the final layouts, and the B0 ECO with its
-# frozen cells and the same checks
+# 1.2 GHz grade's configurations, the RTL bench at four clk periods, the policer's flow through global
+# placement, equivalence, early sign-off, the floorplan checker, every level routed with the own checks of the
+# final layouts, and the B0 ECO with its frozen cells and the same checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
