@@ -16,19 +16,19 @@ fernleaf_pol,timed_endpoints,7248
 fernleaf_pol,wire_length_um,219753
 fernleaf_pol_1200,bench_latency_cycles,17
 fernleaf_pol_1200,bench_throughput_pct,100
-fernleaf_pol_1200,cell_area_um2,1260.5
+fernleaf_pol_1200,cell_area_um2,1284.73
 fernleaf_pol_1200,core_area_um2,75830.8
 fernleaf_pol_1200,die_area_um2,77460.7
 fernleaf_pol_1200,excepted_endpoints,340
 fernleaf_pol_1200,exceptions,9
-fernleaf_pol_1200,hold_slack_ns,0.006318
+fernleaf_pol_1200,hold_slack_ns,0.008119
 fernleaf_pol_1200,max_delays_ns,5.833
 fernleaf_pol_1200,period_ns,0.833
-fernleaf_pol_1200,power_mw,122.394
-fernleaf_pol_1200,setup_slack_ns,0.089457
+fernleaf_pol_1200,power_mw,122.646
+fernleaf_pol_1200,setup_slack_ns,0.075666
 fernleaf_pol_1200,synth_cells,3166
 fernleaf_pol_1200,timed_endpoints,7248
-fernleaf_pol_1200,wire_length_um,218113
+fernleaf_pol_1200,wire_length_um,218662
 fernleaf_pol_b0,bench_latency_cycles,17
 fernleaf_pol_b0,bench_throughput_pct,100
 fernleaf_pol_b0,cell_area_um2,1137.6
@@ -104,18 +104,18 @@ fp_policer,timed_endpoints,24584
 fp_policer,wire_length_um,177231
 fp_policer_1200,bench_latency_cycles,17
 fp_policer_1200,bench_throughput_pct,100
-fp_policer_1200,cell_area_um2,4982.55
+fp_policer_1200,cell_area_um2,4969.08
 fp_policer_1200,core_area_um2,12550.6
 fp_policer_1200,die_area_um2,13188.3
 fp_policer_1200,excepted_endpoints,0
 fp_policer_1200,exceptions,2
-fp_policer_1200,hold_slack_ns,0.007311
+fp_policer_1200,hold_slack_ns,0.005919
 fp_policer_1200,period_ns,0.833
-fp_policer_1200,power_mw,27.2643
-fp_policer_1200,setup_slack_ns,0.054569
+fp_policer_1200,power_mw,27.2833
+fp_policer_1200,setup_slack_ns,0.043691
 fp_policer_1200,synth_cells,25274
 fp_policer_1200,timed_endpoints,24584
-fp_policer_1200,wire_length_um,179845
+fp_policer_1200,wire_length_um,178806
 fp_policer_b0,bench_latency_cycles,17
 fp_policer_b0,bench_throughput_pct,100
 fp_policer_b0,cell_area_um2,4521.75
