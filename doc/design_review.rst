@@ -4,7 +4,8 @@ Fernleaf-POL design review
 The Fernleaf-POL specification was reviewed by working concrete cases through it. Each row gives the case that
 failed, its severity, the fix now in the Fernleaf-POL specification or the Fernleaf-POL interface, and the test
 or run that covers it. Rows R1 to R14 come from the first review of the specification, and rows S1 to S4 from a
-second one.
+second one. Row T1 is a fault of the testbench that showed when the 1.2 GHz grade ran it at 0.833 ns, and its
+fix is in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -134,3 +135,14 @@ second one.
      - A profile commit is refused unless CBS <= 4095 x CIR and PBS <= 4095 x PIR, under which the clamp changes
        no result (interface, Meters).
      - bench run ``test=burst``, with the model's unclamped arithmetic
+   * - T1
+     - The testbench's APB sequencing held at one ratio of ``clk`` to ``pclk`` only. At 0.833 ns, seed 4, the
+       first transfer of ``back_to_back_checks`` started back to back at a falling ``clk`` edge with ``pclk``
+       high, so no setup phase stood at a rising ``pclk`` edge and the master timed out; at seed 6 the access
+       in the first ``pclk`` cycle after ``rst_n`` waited one falling edge too many and missed its window.
+     - medium
+     - The master starts a back-to-back transfer at once only at the falling ``pclk`` edge of the completion
+       before it, the first-cycle access can take the edge at which the previous transfer ended, and the
+       monitor fails any bus change away from a falling ``pclk`` edge and any access phase with no transfer
+       open (verification, 1.2 GHz grade).
+     - ``make bench-periods``, ``make bench-protocol-bad``

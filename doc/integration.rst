@@ -508,9 +508,8 @@ The 1.2 GHz grade is a second implementation of the same RTL for the same slot, 
 with the B0 stepping's reliability figures from its first run. Its outline, partition outlines, pins, pin
 sides, channels, bands, power pins, bump plan and keep-outs are those of the 1.1 GHz grade above, so the chip
 can take either without a change of floorplan. Its figures come from the whole sign-off runs of commit
-``532d2df`` (run record *The 1.2 GHz grade*). Those runs are OPEN, not signed off: two runs of the testbench
-fail at 0.833 ns from the testbench's own sequencing, which keeps sign-off's bench, gate simulation, coverage
-and mutant checks open at every level, and every other check passed.
+``4cf6983`` (run record *The 1.2 GHz grade*), which give SIGNOFF PASS at every level. The policer's memories are
+clocked from its clock pin through a tap buffer, and its views carry the clock latency that results.
 
 .. list-table::
    :header-rows: 1
@@ -529,37 +528,37 @@ and mutant checks open at every level, and every other check passed.
      - 412 ps
    * - ``clk`` mean arrival at the port registers, SS, TT, FF
      - 442.4, 317.2, 244.6 ps
-     - 449.2, 327.6, 256.5 ps
+     - 424.3, 307.1, 239.3 ps
    * - ``pclk`` mean arrival at the port registers, SS, TT, FF
      - 127.6, 87.2, 65.0 ps
-     - 117.8, 81.0, 60.9 ps
+     - 124.4, 86.1, 64.6 ps
    * - setup slack at SS, ``func`` (policer, packer, top)
      - +50.5, +127.8, +115.2 ps
-     - +54.6, +89.6, +89.5 ps
+     - +43.7, +89.6, +75.7 ps
    * - hold slack at FF
      - +4.1, +6.9, +3.9 ps
-     - +7.3, +5.3, +6.3 ps
+     - +5.9, +5.3, +8.1 ps
    * - cells at synthesis (sign-off's count)
      - 24,481, 8,245, 3,160
      - 25,274, 8,268, 3,166
    * - placed cells with buffers, taps aside (sign-off's count)
      - 29,959, 10,040, 8,982
-     - 38,351, 11,464, 9,535
+     - 37,915, 11,464, 9,628
    * - hold buffers from the repair's lists, share of cell area (policer, packer, top, chip)
      - 1.3, 2.2, 5.1, 1.6%
-     - 1.7, 3.9, 4.9, 2.1% (1,097, 906 and 746 cells)
+     - 1.7, 3.9, 5.4, 2.1% (1,061, 906 and 834 cells)
    * - power of the block at TT on the workload (policer, packer)
      - 112.2 mW (25.12, 5.32 mW)
-     - 122.4 mW (27.26, 5.78 mW)
+     - 122.6 mW (27.28, 5.78 mW)
    * - SRAM power, each
      - 2.0 mW
      - 2.19 mW
    * - static drop, ``VDD`` and ``VSS`` (policer, packer, top)
      - 0.322/0.365%, 0.221/0.212%, 2.259/1.852%
-     - 0.272/0.339%, 0.278/0.220%, 2.455/2.011%
+     - 0.288/0.360%, 0.278/0.220%, 2.457/2.012%
 
-The ``clk`` port registers lie within 16.3 ps of their mean at SS in the grade, and those of ``pclk`` within
-6.4 ps. On ``VDD`` the top's drop and a partition's come to 2.73% in the grade, within the 3% per rail. The
+The ``clk`` port registers lie within 14.5 ps of their mean at SS in the grade, and those of ``pclk`` within
+2.3 ps. On ``VDD`` the top's drop and a partition's come to 2.75% in the grade, within the 3% per rail. The
 grade's hand-off views are written by ``make handoff`` into build/handoff/1200 with the same files as the
 1.1 GHz grade, the constraints named ``LEVEL_1200_MODE_CORNER.sdc``.
 

@@ -20,6 +20,12 @@ must have two wait states. ``scan_out`` is not checked. Outputs are sampled 10 p
 inputs change at the falling edge, so the same bench runs on RTL and on zero-delay netlists, four-state or from
 random states. Every meter in use is initialized with a bucket write after reset.
 
+The APB master changes ``psel`` and ``penable`` only at falling ``pclk`` edges. A back-to-back transfer starts in
+the time step of the completion before it, and any other transfer at the next falling edge, so every transfer is
+legal at any ratio and phase of ``clk`` to ``pclk``. The bench checks its own master: a change of ``psel`` or
+``penable`` away from a falling ``pclk`` edge, or both high at a rising edge with no transfer open, ends the run
+at once as a bench fault with its time.
+
 Where the interface leaves an outcome open, the model keeps every allowed outcome and requires at least one to
 agree with all that is seen.
 
@@ -134,7 +140,13 @@ and ``test=reset`` at seed 6 passes from a zero start, which equals the reset va
 misses this fault, since it draws the reset value for TICK.
 
 R6, R8, R11, R12, R13 and R14 are covered by the flow and sign-off, not by the testbench. The ten runs take
-about 10 s together in the simulator that sign-off uses. All but ``test=handshake`` run ``clk`` at 0.909 ns.
+about 10 s together in the simulator that sign-off uses. All but ``test=handshake`` run ``clk`` at the grade's
+period (0.909 ns, or 0.833 ns in the 1.2 GHz grade). ``make bench-periods`` runs the list on the RTL at ``clk``
+periods of 0.800 to 0.950 ns in 10 ps steps and at 0.833 and 0.909 ns, each run at its own seed and at that seed
+plus 100 and 200, and every run must pass (489 runs, ``test=handshake`` once a seed at its own 2.5 ns). CI runs
+the same at 0.800, 0.833, 0.909 and 0.950 ns. ``make bench-protocol-bad`` runs ``test=apb`` at seed 4 and
+0.833 ns on two copies of the bench with the old back-to-back start, one with the bus-change check taken out,
+and each must fail with its own self-check's message.
 One mutant is known to change no output: reading all four banks of a pipe at once, where only the bank that
 the index selects is used. At the policer's own level a second one survives: a nonzero reset value of the
 partition's ``cfg_rdata``. The partition's reset ends one cycle after the top's (Fernleaf-POL specification,
@@ -164,6 +176,10 @@ Weaknesses
   of branches at the top, against 90%.
 - Only the two reset runs start from random contents. The others start from zeros, so a missing reset whose
   value is 0 shows only in those two runs.
+- The bench's check of its own master watches ``psel`` and ``penable`` only, not ``paddr``, ``pwrite`` or
+  ``pwdata``, which the master sets in the same statements.
+- ``make bench-periods`` varies the ``clk`` period and the seed, which also draws the phase of ``pclk``. It
+  runs on the RTL only, and ``test=handshake`` keeps its own 2.5 ns.
 
 Checks of the final layouts
 ---------------------------
@@ -250,25 +266,30 @@ Weaknesses of these checks:
 1.2 GHz grade
 -------------
 
-The grade runs the same testbench, unchanged, at a ``clk`` period of 0.833 ns, through sign-off's bench, gate
-simulation, coverage and mutant checks. Eight of its ten runs pass on the RTL and on every netlist. Two fail
-from the testbench's own sequencing at that period, with the design answering as the interface states:
+The grade runs the same testbench at a ``clk`` period of 0.833 ns, through sign-off's bench, gate simulation,
+coverage and mutant checks. In release 1.1 two of its ten runs failed there, on the RTL and on every netlist,
+from the testbench's own sequencing, and the bench had passed at 0.909 ns only by the phase of its two clocks:
 
-- ``test=apb,seed=4``: after ``bucket_cmd`` the testbench starts a back-to-back transfer at a ``clk`` edge in
-  the high half of ``pclk``, so ``psel`` and ``penable`` are both high at the next rising ``pclk`` edge and no
-  setup phase is seen. The bridge takes the transfer on ``psel`` and answers every 7 ``pclk`` cycles while
-  ``psel`` stays high, but the testbench's monitor opens a transfer only on a setup phase and its master waits
-  out 400 ``pclk`` cycles. The run fails from 0.820 to 0.850 ns and passes at 0.800 ns and from 0.880 ns up.
-- ``test=reset,seed=6``: the APB write that the testbench starts 8 ``clk`` cycles before ``rst_n`` falls is
-  still open when its 32-cycle ``rst_n`` pulse ends (26.7 ns at 0.833 ns), so it misses its own 2.5 ns window
-  for the first-cycle access and reports "bench: missed the first pclk cycle after rst_n". It passes at
-  0.850 ns and slower.
+- ``test=apb,seed=4``: ``back_to_back_checks`` started its first transfer with ``back_to_back`` set straight
+  after ``wait_cycles(40)``, at a falling ``clk`` edge. With ``pclk`` high at that moment, ``penable`` rose at
+  the next falling ``pclk`` edge before any setup phase had stood at a rising edge, so the monitor never opened
+  the transfer and the master timed out after 400 ``pclk`` cycles while the bridge answered.
+- ``test=reset,seed=6``: the write that starts 8 ``clk`` cycles before ``rst_n`` falls ended with PSLVERR at a
+  falling ``pclk`` edge about 2 ns before ``rst_n`` rose. ``first_cycle_access`` waited for the master to go
+  idle and then for one more falling edge, so it could never take the edge at which the write ended, which was
+  the one that its window needed ("bench: missed the first pclk cycle after rst_n").
 
-Coverage and the mutant check need every run to pass, so they give no figure for the grade, and its mutants
-were not run. The reset runs from random start states (``make bench-reset``) and their faulty case run
-at the testbench's default period of 0.909 ns, once for both grades, since at 0.833 ns ``test=reset`` meets the
-testbench fault above. Every check of the final layouts runs on the grade's layouts
-with ``make ... GRADE=1200``, with its faulty cases, against the grade's constraints and sign-off runs. The
+Both are fixed in the testbench (Checking above), and no check, test, run, seed, plusarg, time-out or period
+changed. On the fixed bench ``make bench-periods`` passed 489 of 489 runs, and every run of sign-off's bench and
+gate simulation passes at 0.833 ns at all three levels of the grade. Releases 1.0 and 1.1 were judged with the
+bench before the fix.
+
+Sign-off's coverage and mutant checks give the grade the figures of the 1.1 GHz grade. Coverage is 100% of
+lines and branches at each partition and 99.7% of lines and 99.1% of branches at the top. Mutants caught are
+96.7% (29 of 30) and 95% in control at the policer, 90% (27 of 30) and 95% at the packer, and 100% (30 of 30)
+and 95% at the top. The reset runs from random start states (``make bench-reset``) and their faulty case run at
+the testbench's default period of 0.909 ns, once for both grades, and ``make bench-periods`` covers 0.833 ns.
+Every check of the final layouts runs on the grade's layouts with ``make ... GRADE=1200``, with its faulty cases, against the grade's constraints and sign-off runs. The
 grade has no utilization target, since it keeps the 1.1 GHz outline, so its utilization is reported beside the
 1.1 GHz target, and the layout check's faulty placements for the grade are a missing placement, one of another
 level and one of another core. The B0 constraint check does not apply, since the grade's limits hold 10 ps and

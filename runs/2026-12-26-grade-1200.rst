@@ -4,8 +4,10 @@ The 1.2 GHz grade
 The grade is the frozen RTL laid out again at a ``clk`` period of 0.833 ns with the B0 stepping's 10 ps of hold
 uncertainty and 100 ps of maximum transition, in the 1.1 GHz outlines. Every level was synthesized at 0.833 ns
 and placed, its worst paths read at placement, and each level then routed. Three findings changed the grade's
-settings, and one the view of its testbench. The 1.1 GHz levels, rebuilt with every changed script, gave the
-same databases at every stage, byte for byte (placement to final, all three levels).
+settings for release 1.1, and two faults of the testbench kept the grade from sign-off there. For release 1.2 the
+testbench was corrected, the policer's memory branch was fed from its clock pin, and the policer and the top were
+laid out again. The 1.1 GHz levels, rebuilt with every changed script, gave the same databases at every stage,
+byte for byte (placement to final, all three levels).
 
 Placement
 ---------
@@ -47,8 +49,49 @@ repair, against a floor of 15 ps (28.8 ps at 1.1 GHz). The grade's register tree
 (227.7 to 240.5 ps at SS, against 258.7 to 268.0 ps), while the memories' branch off the root buffer kept its
 delay, and hold uncertainty is 5 ps higher. Taking the memories' trunk from the clock pin's own net gave
 15.5 ps, but the pin's wire to the memory row then reached 122.3 ps of slew against 100 ps. The trunk stays at
-the root buffer, and the grade lets hold repair put delay cells at the memory inputs (floor -10 ps). Hold
-buffers came to 575 cells at the tree stage (223 at 1.1 GHz), and routing and sign-off hold stayed met.
+the root buffer, and release 1.1 let hold repair put delay cells at the memory inputs (floor -10 ps). Hold
+buffers came to 575 cells at the tree stage (223 at 1.1 GHz), and routing and sign-off hold stayed met. In that
+layout 34 BUFx2 delay cells (26 from the tree stage, 8 from global route) sat on 74 of the 1,168 memory inputs,
+adding 31 to 91 ps (44.4 ps on average) to those paths at SS, and the worst memory-input hold at FF after repair
+was 11.2 ps (``u_bank1`` ``wdata_in[54]``).
+
+A second attempt, for release 1.2, read the arrivals at FF on the worst path (``u_loop.tc[14]`` into
+``u_bank7``'s ``wdata_in``): the memory clock arrived at 116.0 ps and the launching register at 115.0 ps. Of the
+memory branch's 76 ps after the root buffer, 54 ps lay in the trunk and memory buffers and 23 ps in wire. A trunk
+buffer moved up to the root buffer drove 35 um more wire (-4.8 ps, 107 ps of slew at the memory buffers), and a
+buffer at the clock pin saved only about 6 ps and lost about 4 ps of common-path credit (-4.4 ps). The branch
+is now fed from the clock pin's net through a tap buffer beside the root buffer, so the pin's net gains one
+input and no wire, and the long wire to the memory row hangs off the tap buffer. The three branch buffers are
+BUFx12f in SLVT: RVT gave 0.7 ps and LVT 14.2 ps in the same arrangement. The floor is the 1.1 GHz 15 ps again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Policer, tree stage of the grade
+     - Release 1.1
+     - Tap buffer, SLVT branch
+   * - memory-input hold before repair
+     - -6.5 ps
+     - 21.1 ps
+   * - slew at the memory clock pins, SS (stage's worst clock slew)
+     - 61.2 ps (78.0 ps)
+     - 46.6 ps (78.2 ps)
+   * - setup into the memories, SS
+     - 248.7 ps
+     - 170.1 ps
+   * - setup out of the memories, SS
+     - 62.5 ps
+     - 119.6 ps
+   * - worst setup, SS (flow)
+     - 34.8 ps
+     - 29.0 ps (``pipe0_vld`` to ``u_cfg.state[1]``)
+   * - hold cells on memory inputs, tree stage / with global route
+     - 26 / 34
+     - 0 / 0
+
+The memories are clocked about 75 ps earlier at SS, and the register clock about 9 ps later (mean 223.3 ps
+against 213.9 ps), since the tap buffer's input loads the pin's net. At the final stage the policer had setup
++40.6 ps (+49.3 ps before) and hold +5.1 ps at FF, with memory-input hold 22.3 ps at FF after repair.
 
 Top clock tree
 --------------
@@ -119,6 +162,46 @@ it lessens the error, and every partition got one.
      - 18.2
      - 15.4
 
+Top placed again
+----------------
+
+The policer's new layout changed its views, so the top was placed again against them. Its global route stage
+then stopped on two faults. One gcell edge over capacity was a stale marker: the second route ended with no
+overflow, but the router had kept the first route's marker in the database and wrote it into the second route's
+congestion report ("The 1 markers in category "Global route" are from an earlier global route"). The stage now
+clears the first route's markers before the second, which changes no 1.1 GHz database, since none held such
+markers. The other was -6.8 ps in the flow's own mode on ``scan_en`` into ``u_pol3``, thirteen buffers from the
+west edge, timed at speed with 100 ps outside. Neither sign-off mode asks that of ``scan_en`` (``func`` holds
+it low, ``shift`` runs at 10 ns), and ``func`` had +10.4 ps there, so the grade lets the top's global route
+stage end at -10 ps. Detailed routing met both modes at +40.2 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, flow's figures at SS
+     - Tree stage (``func``)
+     - Global route (flow, ``func``)
+     - Final
+     - Tree skew, tree stage / final
+   * - release 1.1
+     - -5.2 ps
+     - +66.7 ps
+     - +94.4 ps
+     - 14.8 / 24.5 ps
+   * - release 1.2
+     - -20.4 ps
+     - -6.8, +10.4 ps
+     - +39.9 ps
+     - 17.1 / 35.5 ps
+
+Sign-off read +75.7 ps of setup at SS and +8.1 ps of hold at FF at the top. The top's registers spread over
+35.5 ps once routed, against 17.1 ps at the tree stage, and those that feed ``u_pol2`` came out about 13 ps
+earlier than the mean. The buffer at ``u_pol2``'s clock pin, chosen at the tree stage, then leaves the
+partition's registers late: ``make boundary-skew`` reads 30.3 ps at SS (``u_feed2.vld1_q`` at 401.0 ps against
+``u_pol2/u_cfg.cfg_err`` at 431.4 ps), within the 40 ps limit but over the 30 ps to which the layouts are held,
+and 24.9 ps at FF. It stands in signoff/pending. The tree stage judges the pin buffers with placement
+parasitics, so a fix needs the choice made again on routed clock nets, which was not tried.
+
 Static drop
 -----------
 
@@ -126,27 +209,97 @@ The top's drop was judged on the grade's routed top with the 1.1 GHz grid and th
 (the feed points did not change): 2.455% on ``VDD`` at ``u_pol0`` (137.2, 59.8 um), 17.2 mV, and 2.011% on
 ``VSS``, with 122.4 mW (112.2 mW at 1.1 GHz, +9.1%). It holds the 2.5% share, so the grid was not changed, with
 0.045 points to spare. The policers drew 27.26 mW each (25.12 mW) and the packer 5.78 mW (5.32 mW). It was
-judged after routing, not at placement.
+judged after routing, not at placement. With the policer and the top laid out again for release 1.2 it read
+2.457% on ``VDD`` and 2.012% on ``VSS`` with 122.6 mW (policers 27.28 mW each).
 
 Testbench at 0.833 ns
 ---------------------
 
-Two runs of the locked testbench fail at 0.833 ns on the RTL as on every netlist, so sign-off's bench, gate
-simulation, coverage and mutant checks stay open at every level of the grade (signoff/pending).
+In release 1.1 two runs of the testbench failed at 0.833 ns on the RTL as on every netlist, so sign-off's bench,
+gate simulation, coverage and mutant checks stayed open at every level of the grade. Both were faults of the
+testbench's sequencing, present in both grades, and the bench passed at 0.909 ns by the phase of its two clocks.
+An earlier version of this record placed the first fault after ``bucket_cmd`` and described the second as a
+write that outlasted the ``rst_n`` pulse. A probe of the RTL with display lines added, at the run list's seeds
+and five more per test, found the causes below.
 
-``test=apb,seed=4`` ends with "APB transfer to 0x0000 not answered after 401 pclk cycles". A probe bound into the
-design (a simulation of the RTL outside sign-off) shows the design answering: after ``bucket_cmd`` the testbench
-starts a back-to-back transfer at a ``clk`` edge in the high half of ``pclk`` (``psel`` rises at 30,158.765 ns,
-0.656 ns after a rising ``pclk`` edge), raises ``penable`` at the next falling edge (30,160.609 ns), and so the
-next rising edge (30,163.109 ns) sees both high, with no setup phase at any edge. The bridge takes the transfer on ``psel``, as the specification
-states, and raises ``pready`` every 7 ``pclk`` cycles while ``psel`` stays high, but the testbench's monitor
-opens a transfer only on a setup phase, so its master never sees the answer. The run fails from 0.820 to 0.850 ns
-and passes at 0.800 ns and from 0.880 to 0.909 ns, and at 0.833 ns seeds 1, 2, 3 and 6 fail too.
+``test=apb,seed=4`` ended with "APB transfer to 0x0000 not answered after 401 pclk cycles". The only
+back-to-back transfer that does not follow a completion is the first one of ``back_to_back_checks``, which
+``test=apb`` starts straight after ``wait_cycles(40)``, at a falling ``clk`` edge. Where ``pclk`` is high at that
+moment, ``penable`` rises at the next falling ``pclk`` edge before any setup phase has stood at a rising edge,
+the monitor never opens the transfer and the master waits out its 400 ``pclk`` cycles, while the bridge answers
+every 7 ``pclk`` cycles. In the simulator at 0.833 ns and seed 4 the write to 0x0002 starts at 30,589.426 ns
+with ``pclk`` high (same run, old bench). A display line in a copy of the fixed bench, over the run list at 0.833 and
+0.909 ns and three seeds each, found no other back-to-back start away from a falling ``pclk`` edge
+(``test=handshake`` calls ``back_to_back_checks`` just after a completion).
 
-``test=reset,seed=6`` ends with "bench: missed the first pclk cycle after rst_n", the testbench's own check of
-its sequencing: the APB write that it starts 8 ``clk`` cycles before ``rst_n`` falls is still open when its
-32-cycle ``rst_n`` pulse (26.7 ns at 0.833 ns, 29.1 ns at 0.909 ns) ends, so it reaches its first-cycle access
-after its own 2.5 ns window. It passes at 0.850 ns and slower and fails at 0.833 and 0.800 ns.
+``test=reset,seed=6`` ended with "bench: missed the first pclk cycle after rst_n". The write that starts
+8 ``clk`` cycles before ``rst_n`` falls ends with PSLVERR at the falling ``pclk`` edge of 5,697.286 ns, 2.1 ns
+before ``rst_n`` rises at 5,699.386 ns (the simulator, seed 6 from a random start). ``first_cycle_access`` waited for the master to go idle and then for one
+more falling edge, so it could never take the edge at which the write ended, which is the one its window needs.
+
+A sweep of the run list's tests on the RTL over ``clk`` periods of 0.800 to 0.950 ns, and at 0.833 ns with five
+more seeds per test, passed 150 of 171 runs, and every failure was one of these two. ``test=apb`` failed at
+0.833 to 0.880 ns and at 0.950 ns, and at every seed tried at 0.833 ns. ``test=reset`` failed at 0.800, 0.810,
+0.833 and 0.860 ns, and at every seed tried at 0.833 ns.
+
+The fix is in the testbench alone (commit cdd51ca). The master starts a back-to-back transfer at once only in
+the time step of a falling ``pclk`` edge, the completion before it, and any other transfer waits for the next
+falling edge. ``first_cycle_access`` judges the falling edge at which the transfer before it ended before it
+waits for a later one. Two self-checks fail a run at once as a bench fault: ``psel`` and ``penable`` high at a
+rising ``pclk`` edge with no transfer open, and ``psel`` or ``penable`` changing away from a falling ``pclk``
+edge. ``make bench-protocol-bad`` runs ``test=apb`` at seed 4 and 0.833 ns on two copies with the old start,
+one with the second check taken out, and each fails with its own message:
+
+.. code-block:: text
+
+   caught, copy start: BENCH FAIL: bench: APB select or enable changed at 30589426 ps, away from a falling pclk edge
+   caught, copy edge: BENCH FAIL: bench: psel and penable high at the pclk edge of 30593693 ps with no transfer open
+
+``make bench-periods`` then ran the run list on the fixed bench at ``clk`` periods of 0.800 to 0.950 ns in
+10 ps steps with 0.833 and 0.909 ns, at each run's seed and at that seed plus 100 and 200, with
+``test=handshake`` at its own 2.5 ns once a seed: 489 of 489 runs passed, in 4 min 39 s at 8 runs side by side.
+
+Sign-off
+--------
+
+Whole ``--record`` runs of the three configurations on the release 1.2 layouts and testbench (commit
+``4cf6983``) gave SIGNOFF PASS at every level. The packer's layout is that of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``fp_policer_1200``, 1.1 / 1.2
+     - ``fp_packer_1200``
+     - ``fernleaf_pol_1200``, 1.1 / 1.2
+   * - verdict
+     - OPEN / PASS
+     - OPEN / PASS
+     - OPEN / PASS
+   * - setup at SS
+     - +54.6 / +43.7 ps
+     - +89.6 ps
+     - +89.5 / +75.7 ps
+   * - hold at FF
+     - +7.3 / +5.9 ps
+     - +5.3 ps
+     - +6.3 / +8.1 ps
+   * - drop, worst rail
+     - 0.339 / 0.360% (``VSS``)
+     - 0.278% (``VDD``)
+     - 2.455 / 2.457% (``VDD``)
+   * - power
+     - 27.26 / 27.28 mW
+     - 5.78 mW
+     - 122.4 / 122.6 mW
+   * - lines, branches covered
+     - none / 100%, 100%
+     - none / 100%, 100%
+     - none / 99.7%, 99.1%
+   * - mutants caught, all and control
+     - none / 96.7%, 95%
+     - none / 90%, 95%
+     - none / 100%, 95%
 
 Not run or not checked
 ----------------------

@@ -741,6 +741,136 @@ run gave but that no record kept.
      - 0
      - 1,260 + 56,060
      - ``3d32ddf``
+   * - 1.2 GHz route, memory tap buffer
+     - ``fp_policer``
+     - final, flow's figures; memory hold 21.1 ps before repair
+     - +40.6
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 5,067 + 2,247
+     - ``283e925``
+   * - 1.2 GHz route, placed again
+     - ``fernleaf_pol``
+     - stopped at global route: one stale overflow marker, and -6.8 ps in the flow's mode on scan_en to u_pol3 (func +10.4)
+     - -6.8
+     - -6.8
+     - +8.9 (FF)
+     - 1, stale
+     - ``-``
+     - ``-``
+     - ``283e925``
+   * - 1.2 GHz route
+     - ``fernleaf_pol``
+     - final, flow's figures; boundary skew 30.3 ps at u_pol2 (SS), over 30 ps
+     - +39.9
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 1,421 + 56,060
+     - ``598e0dd``
+   * - 1.1 GHz sign-off, record, corrected testbench
+     - ``fp_policer``
+     - SIGNOFF PASS
+     - +50.5
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0
+     - 4,481 + 2,247
+     - ``cdd51ca``
+   * - 1.1 GHz sign-off, record, corrected testbench
+     - ``fp_packer``
+     - SIGNOFF PASS
+     - +127.8
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 1,823
+     - ``cdd51ca``
+   * - 1.1 GHz sign-off, record, corrected testbench
+     - ``fernleaf_pol``
+     - SIGNOFF FAIL: levels, since it started beside the policer's run, whose report did not exist yet; power read without the policers (11.7 mW)
+     - +115.2
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 1,128 + 56,060
+     - ``cdd51ca``
+   * - 1.1 GHz sign-off, record, corrected testbench
+     - ``fernleaf_pol``
+     - SIGNOFF PASS, after the partitions
+     - +115.2
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 1,128 + 56,060
+     - ``4cf6983``
+   * - 1.1 GHz sign-off, record, corrected testbench
+     - ``fp_policer_b0``
+     - SIGNOFF PASS
+     - +50.5
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 4,522 + 2,247
+     - ``4cf6983``
+   * - 1.1 GHz sign-off, record, corrected testbench
+     - ``fp_packer_b0``
+     - SIGNOFF PASS
+     - +127.8
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 1,837
+     - ``4cf6983``
+   * - 1.1 GHz sign-off, record, corrected testbench
+     - ``fernleaf_pol_b0``
+     - SIGNOFF PASS
+     - +115.2
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 1,138 + 56,060
+     - ``4cf6983``
+   * - 1.2 GHz sign-off, record, corrected testbench
+     - ``fp_policer_1200``
+     - SIGNOFF PASS
+     - +43.7
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 4,969 + 2,247
+     - ``4cf6983``
+   * - 1.2 GHz sign-off, record, corrected testbench
+     - ``fp_packer_1200``
+     - SIGNOFF PASS
+     - +89.6
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 1,938
+     - ``4cf6983``
+   * - 1.2 GHz sign-off, record, corrected testbench
+     - ``fernleaf_pol_1200``
+     - SIGNOFF PASS
+     - +75.7
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 1,285 + 56,060
+     - ``4cf6983``
 
 The records: 2026-12-25-trial.rst, 2026-12-25-partitions-routed.rst, 2026-12-25-signoff-first.rst,
 2026-12-25-signoff-pass.rst, 2026-12-25-b0-eco.rst, 2026-12-26-closure.rst, 2026-12-26-release-1.0.rst,
