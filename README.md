@@ -32,9 +32,25 @@ three 1.2 GHz configurations gave SIGNOFF OPEN and release-bar FAIL on the testb
 1.2 GHz grade was not signed off in release 1.1. Those two runs were faults of the testbench, which the commits
 after it correct.
 
+## Release 1.2
+
+Release 1.2 is commit `c331bd6`. It signs off the 1.2 GHz grade beside the 1.1 GHz grade of releases 1.0 and 1.1,
+whose RTL and figures it keeps. `make release THREADS=4` on a clean clone of that commit rebuilt both grades to
+GDS, gave SIGNOFF PASS in the whole sign-off run and release-bar PASS at all nine configurations, with the record
+compared at all nine, passed every own check and faulty case, the testbench's period sweep and its APB faulty
+copies, and wrote the hand-off views of both grades, in 140 minutes (runs/2026-12-26-release-1.2.rst).
+
+Releases 1.0 and 1.1 were judged with the testbench before its fix. The fix changes only the testbench's APB
+master, which now starts a back-to-back transfer only at the falling `pclk` edge of the completion before it,
+its first-cycle access after `rst_n`, which may take the edge at which the transfer before it ended, and two
+self-checks of the master. No 1.1 GHz figure moved with it, coverage and mutants included. Release 1.2 also
+feeds the 1.2 GHz policer's memories from its clock pin, which took its memory-input hold before repair from
+-6.5 to 21.1 ps, and lays out that policer and the grade's top again.
+
 ## Status
 
-The 1.1 GHz grade (A0 and B0) is signed off. Closed: every level of both revisions gives SIGNOFF PASS in a whole sign-off run in both modes, `func` and
+Both grades are signed off: the 1.1 GHz grade (A0 and B0) here and the 1.2 GHz grade below. Closed for the
+1.1 GHz grade: every level of both revisions gives SIGNOFF PASS in a whole sign-off run in both modes, `func` and
 `shift`, at SS, TT and FF, with the outline at RTL freeze as a goal, and every own check and faulty case
 passes. The runs of commit `28a184d`, recorded in runs/signoff.csv by commit `3154924`, give the figures
 below (runs/2026-12-26-closure.rst), and the release runs of commits `3154924` and `3d32ddf` repeated every one
@@ -94,9 +110,9 @@ hold uncertainty and 100 ps of maximum transition from its first run, in the 1.1
 the same name, and `make ... GRADE=1200` builds it in build/1200.
 
 The 1.2 GHz grade is signed off. Its whole sign-off runs give SIGNOFF PASS at all three levels, in both modes
-at SS, TT and FF, bench, gate simulation, coverage and mutants included, and the own checks of the final layouts
-pass on its layouts. In release 1.1 two runs of the testbench had failed at 0.833 ns from the testbench's own
-APB and reset sequencing, which the testbench now corrects (verification document, 1.2 GHz grade). The policer's
+at SS, TT and FF, bench, gate simulation, coverage and mutants included, its release bars pass, and every own
+check and faulty case passes on its layouts (release 1.2). In release 1.1 two runs of the testbench had failed
+at 0.833 ns from the testbench's own APB and reset sequencing, which the testbench now corrects (verification document, 1.2 GHz grade). The policer's
 memory branch is now fed from its clock pin through a tap buffer, so the memory inputs keep 21.1 ps of hold
 slack before repair and get no delay cell, as at 1.1 GHz, and the policer and the top were laid out again.
 
@@ -129,7 +145,8 @@ mode (runs/2026-12-26-grade-1200.rst).
 
 The sign-off figures come from the `--record` runs of commit `4cf6983`, recorded in runs/signoff.csv by commit
 `1ed5a16`, and the own checks' from `make ... GRADE=1200` on the same layouts. The packer's layout did not
-change, and its figures are those of release 1.1.
+change, and its figures are those of release 1.1. The release 1.2 run of commit `c331bd6` repeated them all,
+faulty cases included.
 
 ## Sign-off
 
