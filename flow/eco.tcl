@@ -21,13 +21,15 @@ foreach corner $timing_corners {
 }
 
 # the routed A0 database with its extracted wires, timed against the B0 constraints
-read_db $start/final.odb
+set start_db [expr {[info exists ::env(START_DB)] ? $::env(START_DB) : "$start/final.odb"}]
+set start_spef [expr {[info exists ::env(START_SPEF)] ? $::env(START_SPEF) : "$start/final.spef"}]
+read_db $start_db
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 source $rc_script
 foreach corner $timing_corners {
-    read_spef -corner $corner $start/final.spef
+    read_spef -corner $corner $start_spef
 }
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_dont_use $repair_dont_use
@@ -109,6 +111,18 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A later stepping names its repair cells apart, so that its freeze against the stepping below can
+# except them by name.
+if {[info exists ::env(ECO_CELL_PREFIX)]} {
+    set renamed {}
+    foreach name $added_cells {
+        set new_name $::env(ECO_CELL_PREFIX)$name
+        [$block findInst $name] rename $new_name
+        lappend renamed $new_name
+    }
+    set added_cells $renamed
+}
+
 # cells that the ECO added
 set handle [open $build/reports/eco_cells.txt w]
 foreach name $added_cells {
@@ -124,27 +138,8 @@ dict for {name net} $touched {
 global_route -end_incremental
 
 # the memories' pin columns are blocked on the layer above for the route only, as in the first route
-set column_blockages {}
-if {$pin_column_blockage_layer ne ""} {
-    set blockage_layer [[ord::get_db_tech] findLayer $pin_column_blockage_layer]
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock] || [llength $sram_clock_pins] == 0} {
-            continue
-        }
-        set boxes {}
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
-                set box [$iterm getBBox]
-                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-        set x1 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
-        set y1 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
-        set x2 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
-        set y2 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
-        lappend column_blockages [odb::dbObstruction_create $block $blockage_layer $x1 $y1 $x2 $y2]
-    }
-}
+source flow/column_blockages.tcl
+set column_blockages [add_column_blockages $pin_column_blockage_layer]
 lassign $route_layers bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 foreach blockage $column_blockages {
