@@ -42,7 +42,7 @@ export THREADS
 PYTHON_EXE ?= python3
 export PYTHON_EXE
 
-.PHONY: all sram-view views route-top route-all final-views cts grt drt final synth floorplan pdn gpl place early equivalence constraints check-floorplan bump-sources check-bump-sources check-bump-sources-bad pictures b0 handoff synth-all place-all ci-flow ci signoff release clean check-grade-configs check-grade-configs-bad FORCE
+.PHONY: c0 all sram-view views route-top route-all final-views cts grt drt final synth floorplan pdn gpl place early equivalence constraints check-floorplan bump-sources check-bump-sources check-bump-sources-bad pictures b0 handoff synth-all place-all ci-flow ci signoff release clean check-grade-configs check-grade-configs-bad FORCE
 all: place-all
 
 # sources of each level
@@ -290,6 +290,62 @@ $(B0)/fernleaf_pol/blocks/%.lef: $(B0)/%/final.lef
 # every level's B0 database, GDS and views
 b0: $(foreach level,$(LEVELS),$(B0)/$(level)/final.gds $(B0)/$(level)/final.def) \
     $(foreach part,$(PARTITIONS),$(foreach corner,ss tt ff,$(B0)/$(part)/final_$(corner).lib))
+
+# C0: spare clusters on each routed B0 level, then one repair round of hold and slew cells, in build/c0.
+# The repair cells are named c0_*, so that the freeze against B0 excepts them with the spares.
+C0 := build/c0
+FLOW_spares := flow/spares.tcl flow/settings/spares.tcl flow/column_blockages.tcl
+C0_BLOCKS_fernleaf_pol := $(foreach part,$(PARTITIONS),$(C0)/fernleaf_pol/blocks/$(part).lef \
+    $(C0)/$(part)/final_ss.lib $(C0)/$(part)/final_ff.lib $(C0)/$(part)/final.gds)
+C0_ENV_fernleaf_pol := BLOCK_BUILD=$(C0) BLOCK_VIEW=final
+
+define c0_rules
+$(C0)/$(1)/.spares.sha: $(B0)/$(1)/final.odb $(B0)/$(1)/final.spef $(FLOW_COMMON) $(FLOW_spares) flow/settings/$(1).tcl \
+    constraints/$(1).sdc constraints/$(1)_b0.sdc constraints/$(1)_func.sdc $$(C0_BLOCKS_$(1)) FORCE
+	$$(call write_stamp,'$$(TOOL_VERSIONS)')
+
+$(C0)/$(1)/spares.odb: $(C0)/$(1)/.spares.sha
+	@mkdir -p $(C0)/$(1)/logs
+	LEVEL=$(1) BUILD=$(C0)/$(1) START=$(B0)/$(1) SDC=constraints/$(1)_b0.sdc $$(C0_ENV_$(1)) \
+	    $$(PNR_RUN) flow/spares.tcl 2>&1 | tee $(C0)/$(1)/logs/spares.log
+	@$$(call check_log,$(C0)/$(1)/logs/spares.log)
+
+$(C0)/$(1)/spares.spef $(C0)/$(1)/spares.def $(C0)/$(1)/reports/spare_cells.txt: $(C0)/$(1)/spares.odb
+	@test -f $$@ || { echo "$$@ was not written by the spare stage of $(1)"; exit 1; }
+
+$(C0)/$(1)/.eco.sha: $(C0)/$(1)/spares.odb $(C0)/$(1)/spares.spef $(FLOW_COMMON) $(FLOW_eco) flow/column_blockages.tcl \
+    flow/settings/$(1).tcl constraints/$(1).sdc constraints/$(1)_b0.sdc constraints/$(1)_func.sdc $$(C0_BLOCKS_$(1)) FORCE
+	$$(call write_stamp,'$$(TOOL_VERSIONS)')
+
+$(C0)/$(1)/8_drt.odb: $(C0)/$(1)/.eco.sha
+	LEVEL=$(1) BUILD=$(C0)/$(1) START=$(C0)/$(1) START_DB=$(C0)/$(1)/spares.odb START_SPEF=$(C0)/$(1)/spares.spef \
+	    ECO_CELL_PREFIX=c0_ SDC=constraints/$(1)_b0.sdc $$(C0_ENV_$(1)) \
+	    $$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(C0)/$(1)/logs/eco.log
+	@$$(call check_log,$(C0)/$(1)/logs/eco.log)
+
+$(C0)/$(1)/final.odb: $(C0)/$(1)/8_drt.odb
+	LEVEL=$(1) BUILD=$(C0)/$(1) SDC=constraints/$(1)_b0.sdc $$(C0_ENV_$(1)) \
+	    $$(PNR_RUN) flow/final.tcl 2>&1 | tee $(C0)/$(1)/logs/9_final.log
+	@$$(call check_log,$(C0)/$(1)/logs/9_final.log)
+
+$(C0)/$(1)/final.gds $(C0)/$(1)/final.def $(C0)/$(1)/final.lef $(C0)/$(1)/final.spef: $(C0)/$(1)/final.odb
+	@test -f $$@ || { echo "$$@ was not written by the final stage of $(1)'s C0"; exit 1; }
+
+$(C0)/$(1)/final_%.lib: $(C0)/$(1)/final.odb $(C0)/$(1)/final.spef
+	LEVEL=$(1) BUILD=$(C0)/$(1) SDC=constraints/$(1)_b0.sdc CORNER=$$(shell echo $$* | tr a-z A-Z) $$(C0_ENV_$(1)) \
+	    $$(PNR_RUN) flow/final.tcl 2>&1 | tee $(C0)/$(1)/logs/final_view_$$*.log
+	@$$(call check_log,$(C0)/$(1)/logs/final_view_$$*.log)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call c0_rules,$(level))))
+
+$(C0)/fernleaf_pol/blocks/%.lef: $(C0)/%/final.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# every level's C0 database, GDS and views
+c0: $(foreach level,$(LEVELS),$(C0)/$(level)/final.gds $(C0)/$(level)/final.def) \
+    $(foreach part,$(PARTITIONS),$(foreach corner,ss tt ff,$(C0)/$(part)/final_$(corner).lib))
 
 # hand-off views of each grade, revision and level: database, GDS, DEF, abstract LEF, Liberty at SS, TT and FF,
 # netlist, parasitics, standalone constraints of each mode and corner and, for B0, the ECO's inputs, with a manifest
