@@ -175,3 +175,53 @@ check-b0-constraints-bad:
 	        { echo "$$level: the A0 transition limit was not found"; exit 1; }; \
 	    echo "$$level: A0 constraints refused"; \
 	done
+
+# every check of the final layouts on the C0 layouts, with the spare distance of each level
+C0_REVISION := LAYOUT_ROOT=build/c0 FLOW_ROOT=build BASE_ROOT=build/b0 SDC_SUFFIX=_b0 SIGNOFF_SUFFIX=_c0
+C0_CHECKS ?= spare-distance-all scan-shift-all reset-check-all check-layout-all clock-slew-all flat-timing boundary-skew \
+    check-workload
+
+c0-checks:
+	$(b0_grade_guard)
+	@failed=""; \
+	for check in $(C0_CHECKS); do \
+	    echo "c0-checks: $$check"; \
+	    $(MAKE) --no-print-directory $(C0_REVISION) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "c0-checks: failed:$$failed"; exit 1; fi; \
+	echo "c0-checks: every check passed"
+
+# every standard cell within 20 um of a complete spare cluster, and a layout with one cluster taken out refused
+.PHONY: c0-checks spare-distance-all spare-distance-bad
+SPARE_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SPARE_ROOT ?= build/c0
+
+spare-distance-all:
+	@status=0; \
+	for level in $(LEVELS); do \
+	    mkdir -p $(SPARE_ROOT)/$$level/reports; \
+	    echo "$$level:"; \
+	    python3 scripts/spare_distance.py $(SPARE_ROOT)/$$level/final.def $(SPARE_LEFS) \
+	        --report $(SPARE_ROOT)/$$level/reports/spare_distance.rpt || status=1; \
+	done; \
+	exit $$status
+
+# The cluster taken out is the one whose cells would lie farthest from the next cluster without it.
+spare-distance-bad:
+	@mkdir -p $(SPARE_ROOT)/faults
+	@for level in $(LEVELS); do \
+	    python3 scripts/spare_distance.py $(SPARE_ROOT)/$$level/final.def $(SPARE_LEFS) \
+	        --report $(SPARE_ROOT)/faults/$$level.spare_distance.rpt > /dev/null || { echo "$$level: the layout fails already"; exit 1; }; \
+	    cluster=$$(awk '$$1 == "cluster" {print $$(NF - 3), $$2}' $(SPARE_ROOT)/faults/$$level.spare_distance.rpt | sort -n -r | awk '{print $$2; exit}'); \
+	    [ -n "$$cluster" ] || { echo "$$level: no cluster in the report"; exit 1; }; \
+	    awk -v prefix="- spare_$${cluster}_" 'index($$0, prefix) == 5 {skip = 1} !skip {print} /;/ {skip = 0}' \
+	        $(SPARE_ROOT)/$$level/final.def > $(SPARE_ROOT)/faults/$$level.def; \
+	    removed=$$(( $$(wc -l < $(SPARE_ROOT)/$$level/final.def) - $$(wc -l < $(SPARE_ROOT)/faults/$$level.def) )); \
+	    [ $$removed -gt 0 ] || { echo "$$level: cluster $$cluster was not taken out"; exit 1; }; \
+	    status=0; python3 scripts/spare_distance.py $(SPARE_ROOT)/faults/$$level.def $(SPARE_LEFS) \
+	        > $(SPARE_ROOT)/faults/$$level.spare_distance.log 2>&1 || status=$$?; \
+	    cat $(SPARE_ROOT)/faults/$$level.spare_distance.log; \
+	    if [ $$status -ne 1 ] || ! grep -q "^FAIL spare distance: [0-9.]* um" $(SPARE_ROOT)/faults/$$level.spare_distance.log; then \
+	        echo "$$level: the layout without cluster $$cluster was not refused"; exit 1; fi; \
+	    echo "$$level: cluster $$cluster taken out ($$removed lines), refused"; \
+	done

@@ -5,7 +5,8 @@
 # the flow runs whose placement, scan and hold repair a revision keeps (build for A0 and B0). Both default to the
 # speed grade's root, build for 1.1 GHz and build/GRADE for another grade (GRADE=1200).
 # PLACEMENT=odb takes another placed database of the level, and HOLD_LISTS="file ..." counts the cells of
-# further lists as inserted for hold.
+# further lists as inserted for hold. BASE_ROOT=build/b0 also counts the ECO cells of the stepping below, which
+# C0 keeps.
 
 set levels {fp_policer fp_packer fernleaf_pol}
 set overall [expr {[info exists ::env(OVERALL)] && $::env(OVERALL)}]
@@ -230,6 +231,9 @@ line [format "figure die %.3f %.3f" $die_width $die_height]
 set hold_lists [list $flow_root/$level/reports/hold_cells_cts.txt $flow_root/$level/reports/hold_cells_grt.txt]
 if {$layout_root ne $flow_root} {
     lappend hold_lists $layout_root/$level/reports/eco_cells.txt
+}
+if {[info exists ::env(BASE_ROOT)]} {
+    lappend hold_lists $::env(BASE_ROOT)/$level/reports/eco_cells.txt
 }
 if {[info exists ::env(HOLD_LISTS)]} {
     lappend hold_lists {*}$::env(HOLD_LISTS)
