@@ -152,7 +152,7 @@ foreach point $points {
     set origin_y [expr {int($y * $dbu)}]
     for {set set_index 0} {$set_index < $sets} {incr set_index} {
         set tie [odb::dbInst_create $block [$db findMaster $spare_tie] spare_${cluster}_tie$set_index]
-        set tie_net [odb::dbNet_create $block spare_${cluster}_tie$set_index]
+        set tie_net [odb::dbNet_create $block spare_${cluster}_low$set_index]
         [$tie getFirstOutput] connect $tie_net
         lappend spare_cells $tie
         foreach {kind master} $spare_kinds {
@@ -200,7 +200,7 @@ dict for {index origin} $cluster_points {
         continue
     }
     set flop [odb::dbInst_create $block [$db findMaster $spare_flop] spare_${index}_flop]
-    set tie_net [$block findNet spare_${index}_tie0]
+    set tie_net [$block findNet spare_${index}_low0]
     foreach iterm [$flop getITerms] {
         if {![$iterm isInputSignal]} {
             continue
@@ -301,7 +301,7 @@ foreach inst $spare_cells {
 }
 foreach index $removed {
     for {set set_index 0} {$set_index < $sets} {incr set_index} {
-        odb::dbNet_destroy [$block findNet spare_${index}_tie$set_index]
+        odb::dbNet_destroy [$block findNet spare_${index}_low$set_index]
     }
     dict unset cluster_points $index
 }
