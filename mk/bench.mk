@@ -1,5 +1,5 @@
 # reset runs of the top's RTL bench from random start states, and a faulty copy that they must catch
-.PHONY: bench-reset bench-reset-bad bench-periods bench-periods-ci bench-protocol-bad
+.PHONY: bench-reset bench-reset-bad bench-periods bench-periods-ci bench-protocol-bad bench-c1 bench-c1-bad
 
 include tools/bench.mk
 
@@ -114,5 +114,82 @@ bench-protocol-bad: $(foreach copy,start edge,$(BENCH_PROTOCOL)/$(copy)/rtl.f $(
 	    elif grep -qE "^BENCH FAIL: $$expected" $$out/apb.4.0.833.log; then \
 	        echo "caught, copy $$copy: $$(grep -m 1 '^BENCH FAIL' $$out/apb.4.0.833.log)"; \
 	    else echo "the copy $$copy failed without the message '$$expected'"; wrong=$$((wrong + 1)); fi; \
+	done; \
+	[ $$wrong -eq 0 ]
+
+# Stepping C1: the C1 top's run list at its first clock period on the patched lane, with the model's drop
+# precedence. Each run prints how many checked descriptors selected an entry with drop and remark set.
+BENCH_C1_DESIGN := designs/fernleaf_pol_c1.json
+BENCH_C1_OUT := $(BENCH_OUT)/c1
+BENCH_C1_LANE := build/c1/rtl/fp_packer_lane.sv
+BENCH_C1_SIM = $(BENCH_SIM) $(call bench_define,FP_STEPPING_C1)
+bench_c1_runs = python3 scripts/bench_periods.py --design $(1) --sim "$(2)" \
+    --random-start '$(call bench_random_start,{seed},$(BENCH_DUT))' --top $(BENCH_TOP) --cells $(BENCH_CELLS) \
+    --jobs $(BENCH_JOBS) --seed-offsets 0 --periods "$$(python3 -c 'import json, sys; \
+    print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(1))"
+
+$(BENCH_C1_OUT)/rtl.f: $(BENCH_C1_DESIGN) mk/bench.mk
+	@mkdir -p $(@D)
+	{ echo models/fakeregfile_128x64.v; \
+	    python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' $<; \
+	} > $@
+	@grep -qx '$(BENCH_C1_LANE)' $@ || { echo "$@ does not name $(BENCH_C1_LANE)"; exit 1; }
+
+bench-c1: $(BENCH_C1_OUT)/rtl.f $(BENCH_C1_LANE) scripts/bench_periods.py
+	@rm -rf $(BENCH_C1_OUT)/runs
+	@status=0; \
+	$(call bench_c1_runs,$(BENCH_C1_DESIGN),$(BENCH_C1_SIM)) --files $< --out $(BENCH_C1_OUT)/runs || status=$$?; \
+	while read -r verdict name rest; do \
+	    count=$$(grep -m 1 '^c1 both-flag descriptors ' $(BENCH_C1_OUT)/runs/$$name.log || true); \
+	    if [ -z "$$count" ]; then echo "$$name: no count line"; status=1; else echo "$$name: $$count, $$verdict"; fi; \
+	done < $(BENCH_C1_OUT)/runs/summary.txt; \
+	exit $$status
+
+# Faulty cases, each on one run, which must fail: the C1 bench on the released lane and the released bench on
+# the C1 lane, whose first wrong word may differ from the expected one only in the remark flag (bit 20), the
+# class after remarking (27:24) and the CRC (79:64); and the C1 bench with a class table drawn without drop
+# flags, which must miss the both-flag goal.
+BENCH_C1_BAD := $(BENCH_C1_OUT)/bad
+BENCH_C1_NO_DROP := s/4 \* c + k, \$$urandom);/4 * c + k, $$urandom \& -2);/
+bench_c1_word_bits = python3 -c 'import re, sys; \
+    found = re.search(r"^BENCH FAIL: pipe \d edge \d+: extension words ([0-9a-f]{32}), expected ([0-9a-f]{32})", \
+        open(sys.argv[1]).read(), re.M); \
+    diff = int(found[1], 16) ^ int(found[2], 16) if found else 0; \
+    bits = [b for b in range(128) if diff >> b & 1]; \
+    print("differing bits", " ".join(map(str, bits)) or "none"); \
+    sys.exit(0 if 20 in bits and set(bits) <= {20, 24, 25, 26, 27, *range(64, 80)} else 1)' $(1)
+
+$(BENCH_C1_BAD)/no_drop/fernleaf_pol_tb.sv: tb/fernleaf_pol_tb.sv mk/bench.mk
+	@mkdir -p $(@D)
+	sed '$(BENCH_C1_NO_DROP)' $< > $@
+	@[ "$$(diff $< $@ | grep -c '^>')" -eq 1 ] || { echo "$@ does not hold the faulty line"; exit 1; }
+
+$(BENCH_C1_BAD)/no_drop/rtl.f: $(BENCH_C1_OUT)/rtl.f $(BENCH_C1_BAD)/no_drop/fernleaf_pol_tb.sv
+	sed 's|^tb/fernleaf_pol_tb.sv$$|$(BENCH_C1_BAD)/no_drop/fernleaf_pol_tb.sv|' $< > $@
+	@grep -qx '$(BENCH_C1_BAD)/no_drop/fernleaf_pol_tb.sv' $@ || { echo "$@ does not name the faulty copy"; exit 1; }
+
+bench-c1-bad: $(BENCH_OUT)/rtl.f $(BENCH_C1_OUT)/rtl.f $(BENCH_C1_LANE) $(BENCH_C1_BAD)/no_drop/rtl.f \
+    scripts/bench_periods.py
+	@rm -rf $(BENCH_C1_BAD)/runs
+	@wrong=0; \
+	for case in released_lane c1_lane no_drop; do \
+	    case $$case in \
+	        released_lane) design=$(BENCH_DESIGN); files=$(BENCH_OUT)/rtl.f; sim='$(BENCH_C1_SIM)'; run=workload.1;; \
+	        c1_lane) design=$(BENCH_C1_DESIGN); files=$(BENCH_C1_OUT)/rtl.f; sim='$(BENCH_SIM)'; run=workload.1;; \
+	        no_drop) design=$(BENCH_C1_DESIGN); files=$(BENCH_C1_BAD)/no_drop/rtl.f; sim='$(BENCH_C1_SIM)'; run=hazard.2;; \
+	    esac; \
+	    out=$(BENCH_C1_BAD)/runs/$$case; \
+	    if $(call bench_c1_runs,$$design,$$sim) --files $$files --only $$run --out $$out > /dev/null; then \
+	        echo "missed, $$case: $$run passed"; wrong=$$((wrong + 1)); continue; \
+	    fi; \
+	    log=$$(ls $$out/$$run.*.log); \
+	    echo "$$case, $$run: $$(grep -m 1 '^BENCH FAIL' $$log | cut -c 1-110)"; \
+	    if [ $$case = no_drop ]; then \
+	        grep -q '^BENCH FAIL: c1: no checked descriptor selected' $$log || { echo "    not by the both-flag goal"; wrong=$$((wrong + 1)); }; \
+	        echo "    $$(grep -m 1 '^c1 both-flag descriptors ' $$log || echo 'no count line')"; \
+	    else \
+	        bits=$$($(call bench_c1_word_bits,$$log)) || { echo "    $$bits, outside the remark flag, class and CRC"; wrong=$$((wrong + 1)); continue; }; \
+	        echo "    $$bits"; \
+	    fi; \
 	done; \
 	[ $$wrong -eq 0 ]
