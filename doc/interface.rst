@@ -202,6 +202,33 @@ remark flag is set, and the class as received otherwise. A dropped descriptor st
 The CRC-16 uses the polynomial 0x1021 with an initial value of 0xFFFF, no reflection and no final inversion. It
 covers the 112 payload bits ``{extN_data[127:80], extN_data[63:0]}``, taken from the most significant bit down.
 
+Drop and remark in stepping C1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stepping C1 gives the drop flag precedence over the remark flag. Where the selected class-table entry has its
+drop flag set, the remark flag reads 0 and the class after remarking is the class as received. The CRC-16
+covers the words as sent. An entry without the drop flag acts as described above, and the class-table
+registers store and read back both flags as written in every stepping.
+
+The two rules differ only for an entry that sets both flags. A0, B0, C0 and the 1.2 GHz grade then send the
+dropped descriptor with its class remarked, and C1 does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stepping or grade
+     - Drop flag
+     - Remark flag
+     - Class after remarking
+   * - A0, B0, C0, 1.2 GHz grade
+     - 1
+     - 1
+     - new class of the entry
+   * - C1
+     - 1
+     - 0
+     - class as received
+
 Time stamp
 ----------
 
