@@ -42,7 +42,7 @@ export THREADS
 PYTHON_EXE ?= python3
 export PYTHON_EXE
 
-.PHONY: c0 all sram-view views route-top route-all final-views cts grt drt final synth floorplan pdn gpl place early equivalence constraints check-floorplan bump-sources check-bump-sources check-bump-sources-bad pictures b0 handoff synth-all place-all ci-flow ci signoff release clean check-grade-configs check-grade-configs-bad FORCE
+.PHONY: c0 c1 all sram-view views route-top route-all final-views cts grt drt final synth floorplan pdn gpl place early equivalence constraints check-floorplan bump-sources check-bump-sources check-bump-sources-bad pictures b0 handoff synth-all place-all ci-flow ci signoff release clean check-grade-configs check-grade-configs-bad FORCE
 all: place-all
 
 # sources of each level
@@ -346,6 +346,80 @@ $(C0)/fernleaf_pol/blocks/%.lef: $(C0)/%/final.lef
 # every level's C0 database, GDS and views
 c0: $(foreach level,$(LEVELS),$(C0)/$(level)/final.gds $(C0)/$(level)/final.def) \
     $(foreach part,$(PARTITIONS),$(foreach corner,ss tt ff,$(C0)/$(part)/final_$(corner).lib))
+
+# C1: a metal-only change of the packer on C0, drop over remark, in build/c1. Its RTL is the released RTL with
+# the lane patched (eco/c1), and synthesis of that RTL gives the netlist that equivalence compares with. The spare
+# mapping stage takes a change list, maps each new gate onto the nearest free spare of its kind and routes only
+# the changed nets. The top is C0's, finished again with the packer's C1 views; its policers are C0's.
+C1 := build/c1
+C1_CHANGES := eco/c1/changes.txt
+RTL_fp_packer_c1 := $(patsubst rtl/fp_packer_lane.sv,$(C1)/rtl/fp_packer_lane.sv,$(RTL_fp_packer))
+C1_ENV_fernleaf_pol := BLOCK_BUILD=$(C1) BLOCK_VIEW=final
+
+$(C1)/fp_packer/.synth.sha: $(RTL_fp_packer_c1) tools/synth.tcl $(SDC_SOURCES_fp_packer) /opt/signoff/sdc.tcl FORCE
+	$(call write_stamp,'$(TOOL_VERSIONS)' '$(RTL_fp_packer_c1)' '' 'rst_n')
+
+$(C1)/fp_packer/1_synth.v: $(C1)/fp_packer/.synth.sha
+	@mkdir -p $(C1)/fp_packer/logs
+	LEVEL=fp_packer BUILD=$(C1)/fp_packer SDC=constraints/fp_packer.sdc SDC_SUFFIX= BLOCK_BUILD=build \
+	    SYNTH_FILES='$(RTL_fp_packer_c1)' SYNTH_BLACKBOXES='' SYNTH_RESETS='rst_n' SYNTH_SDC=constraints/fp_packer.sdc \
+	    SYNTH_VIEWS='' $(SYNTH_RUN) 2>&1 | tee $(C1)/fp_packer/logs/1_synth.log
+	@$(call check_log,$(C1)/fp_packer/logs/1_synth.log)
+
+$(C1)/fp_packer/.eco.sha: $(C0)/fp_packer/final.def $(C0)/fp_packer/final.spef $(FLOW_COMMON) flow/spare_eco.tcl \
+    flow/settings/fp_packer.tcl constraints/fp_packer.sdc constraints/fp_packer_b0.sdc $(C1_CHANGES) FORCE
+	$(call write_stamp,'$(TOOL_VERSIONS)')
+
+$(C1)/fp_packer/8_drt.odb: $(C1)/fp_packer/.eco.sha
+	@mkdir -p $(C1)/fp_packer/logs
+	LEVEL=fp_packer BUILD=$(C1)/fp_packer START=$(C0)/fp_packer SDC=constraints/fp_packer_b0.sdc CHANGES=$(C1_CHANGES) \
+	    $(PNR_RUN) flow/spare_eco.tcl 2>&1 | tee $(C1)/fp_packer/logs/spare_eco.log
+	@$(call check_log,$(C1)/fp_packer/logs/spare_eco.log)
+
+# the top's routed C0 database, finished again
+$(C1)/fernleaf_pol/8_drt.odb: $(C0)/fernleaf_pol/8_drt.odb
+	@mkdir -p $(@D)/logs
+	cp $< $@
+
+# the policers' C0 views where the C1 top reads its partitions
+$(C1)/fp_policer/%: $(C0)/fp_policer/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+define c1_rules
+$(C1)/$(1)/final.odb: $(C1)/$(1)/8_drt.odb $(FLOW_COMMON) $(FLOW_final) $$(C1_BLOCKS_$(1))
+	LEVEL=$(1) BUILD=$(C1)/$(1) SDC=constraints/$(1)_b0.sdc $$(C1_ENV_$(1)) \
+	    $$(PNR_RUN) flow/final.tcl 2>&1 | tee $(C1)/$(1)/logs/9_final.log
+	@$$(call check_log,$(C1)/$(1)/logs/9_final.log)
+
+$(C1)/$(1)/final.gds $(C1)/$(1)/final.def $(C1)/$(1)/final.lef $(C1)/$(1)/final.spef: $(C1)/$(1)/final.odb
+	@test -f $$@ || { echo "$$@ was not written by the final stage of $(1)'s C1"; exit 1; }
+
+$(C1)/$(1)/final_%.lib: $(C1)/$(1)/final.odb $(C1)/$(1)/final.spef
+	LEVEL=$(1) BUILD=$(C1)/$(1) SDC=constraints/$(1)_b0.sdc CORNER=$$(shell echo $$* | tr a-z A-Z) $$(C1_ENV_$(1)) \
+	    $$(PNR_RUN) flow/final.tcl 2>&1 | tee $(C1)/$(1)/logs/final_view_$$*.log
+	@$$(call check_log,$(C1)/$(1)/logs/final_view_$$*.log)
+endef
+
+C1_BLOCKS_fernleaf_pol := $(C1)/fernleaf_pol/blocks/fp_policer.lef $(C1)/fernleaf_pol/blocks/fp_packer.lef \
+    $(foreach part,$(PARTITIONS),$(foreach corner,ss tt ff,$(C1)/$(part)/final_$(corner).lib \
+    $(C1)/$(part)/final_$(corner)_ports.tcl) $(C1)/$(part)/final.gds)
+$(foreach level,fp_packer fernleaf_pol,$(eval $(call c1_rules,$(level))))
+
+$(C1)/fp_packer/final_%_ports.tcl: $(C1)/fp_packer/final_%.lib
+	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
+
+$(C1)/fernleaf_pol/blocks/fp_policer.lef: $(C0)/fp_policer/final.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(C1)/fernleaf_pol/blocks/fp_packer.lef: $(C1)/fp_packer/final.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the packer's C1 database, GDS, views and resynthesized netlist, and the top finished with them
+c1: $(C1)/fp_packer/1_synth.v $(foreach level,fp_packer fernleaf_pol,$(C1)/$(level)/final.gds $(C1)/$(level)/final.def) \
+    $(foreach corner,ss tt ff,$(C1)/fp_packer/final_$(corner).lib)
 
 # hand-off views of each grade, revision and level: database, GDS, DEF, abstract LEF, Liberty at SS, TT and FF,
 # netlist, parasitics, standalone constraints of each mode and corner and, for B0, the ECO's inputs, with a manifest
