@@ -29,13 +29,14 @@ HEADER = {
            "# script, and run it again. C1 is a metal-only change of the packer on C0, whose freeze the locked\n"
            "# limits hold.\n"),
 }
-C0_FROZEN = """# Spares and repair cells are added; every B0 cell keeps its master and place, fill aside, which the final
-# stage draws again around them.
+C0_FROZEN = """# Spares and the repair round's buffers are added; every B0 cell keeps its master and place, fill aside, which
+# the final stage draws again around them. The buffers (c0_*) are changes that the logic freeze allows, so only
+# the spares, with the flops that join the tree, are excepted.
 [frozen]
 start = "build/b0/{level}/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
-except = ["spare_*", "c0_*"]
-reason = "C0 adds spare clusters (spare_*) and the cells of one repair round (c0_*) to the routed B0 database"
+except = ["spare_*"]
+reason = "C0 adds spare clusters (spare_*), whose flops join leaf nets of the tree, to the routed B0 database"
 """
 
 

@@ -11,13 +11,14 @@ gds = "build/c0/fp_packer/final.gds"
 
 # the bench runs the packer where it stands, beside the policers and their memories
 
-# Spares and repair cells are added; every B0 cell keeps its master and place, fill aside, which the final
-# stage draws again around them.
+# Spares and the repair round's buffers are added; every B0 cell keeps its master and place, fill aside, which
+# the final stage draws again around them. The buffers (c0_*) are changes that the logic freeze allows, so only
+# the spares, with the flops that join the tree, are excepted.
 [frozen]
 start = "build/b0/fp_packer/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
-except = ["spare_*", "c0_*"]
-reason = "C0 adds spare clusters (spare_*) and the cells of one repair round (c0_*) to the routed B0 database"
+except = ["spare_*"]
+reason = "C0 adds spare clusters (spare_*), whose flops join leaf nets of the tree, to the routed B0 database"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -9,13 +9,14 @@ synth = "build/fp_policer/1_synth.v"
 def = "build/c0/fp_policer/final.def"
 gds = "build/c0/fp_policer/final.gds"
 
-# Spares and repair cells are added; every B0 cell keeps its master and place, fill aside, which the final
-# stage draws again around them.
+# Spares and the repair round's buffers are added; every B0 cell keeps its master and place, fill aside, which
+# the final stage draws again around them. The buffers (c0_*) are changes that the logic freeze allows, so only
+# the spares, with the flops that join the tree, are excepted.
 [frozen]
 start = "build/b0/fp_policer/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
-except = ["spare_*", "c0_*"]
-reason = "C0 adds spare clusters (spare_*) and the cells of one repair round (c0_*) to the routed B0 database"
+except = ["spare_*"]
+reason = "C0 adds spare clusters (spare_*), whose flops join leaf nets of the tree, to the routed B0 database"
 
 # The memory's Liberty carries placeholder energy on every clock edge, so sign-off reads a run-time copy
 # without its power tables, and the specification's 2.0 mW is each memory's whole power.
