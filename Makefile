@@ -42,7 +42,7 @@ export THREADS
 PYTHON_EXE ?= python3
 export PYTHON_EXE
 
-.PHONY: c0 c1 all sram-view views route-top route-all final-views cts grt drt final synth floorplan pdn gpl place early equivalence constraints check-floorplan bump-sources check-bump-sources check-bump-sources-bad pictures b0 handoff synth-all place-all ci-flow ci signoff release clean check-grade-configs check-grade-configs-bad FORCE
+.PHONY: c0 c1 check-stepping-configs check-stepping-configs-bad all sram-view views route-top route-all final-views cts grt drt final synth floorplan pdn gpl place early equivalence constraints check-floorplan bump-sources check-bump-sources check-bump-sources-bad pictures b0 handoff synth-all place-all ci-flow ci signoff release clean check-grade-configs check-grade-configs-bad FORCE
 all: place-all
 
 # sources of each level
@@ -430,7 +430,8 @@ HANDOFF_SCRIPTS := scripts/handoff.sh scripts/handoff_view.tcl scripts/handoff_c
     scripts/compare_port_slacks.py scripts/export_final_netlist.tcl scripts/check_gds_partitions.py
 handoff: $(HANDOFF_SCRIPTS)
 ifneq ($(filter 1100,$(HANDOFF_GRADES)),)
-	$(MAKE) --no-print-directory GRADE= route-all final-views route-top build/fernleaf_pol/final.def b0
+	$(MAKE) --no-print-directory GRADE= route-all final-views route-top build/fernleaf_pol/final.def b0 c0 c1 \
+	    $(foreach view,odb def gds lef spef,$(C1)/fp_policer/final.$(view))
 endif
 ifneq ($(filter 1200,$(HANDOFF_GRADES)),)
 	$(MAKE) --no-print-directory GRADE=1200 route-all final-views route-top build/1200/fernleaf_pol/final.def
@@ -455,6 +456,23 @@ check-grade-configs-bad: scripts/grade_config.py
 	if [ $$status -ne 1 ] || ! grep -q '^FAIL grade configurations: signoff/fp_packer_1200.toml' $(GRADE_FAULTS)/check.log; then \
 	    echo "the changed budget was not refused"; exit 1; fi; \
 	echo "changed budget: refused"
+
+# the configurations of C0 and C1 as their generator writes them, and a copy with one freeze changed refused
+STEPPING_FAULTS := build/faults/stepping_config
+check-stepping-configs: scripts/stepping_config.py
+	python3 scripts/stepping_config.py check
+
+check-stepping-configs-bad: scripts/stepping_config.py
+	@rm -rf $(STEPPING_FAULTS)
+	@mkdir -p $(STEPPING_FAULTS)/signoff
+	cp signoff/*_c0.toml signoff/*_c1.toml $(STEPPING_FAULTS)/signoff/
+	sed -i 's/^except = \["spare_\*"\]/except = ["spare_*", "c0_*"]/' $(STEPPING_FAULTS)/signoff/fp_packer_c0.toml
+	@! cmp -s signoff/fp_packer_c0.toml $(STEPPING_FAULTS)/signoff/fp_packer_c0.toml || { echo "no freeze was changed"; exit 1; }
+	status=0; python3 scripts/stepping_config.py check $(STEPPING_FAULTS) > $(STEPPING_FAULTS)/check.log 2>&1 || status=$$?; \
+	cat $(STEPPING_FAULTS)/check.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL stepping configurations: signoff/fp_packer_c0.toml' $(STEPPING_FAULTS)/check.log; then \
+	    echo "the changed freeze was not refused"; exit 1; fi; \
+	echo "changed freeze: refused"
 
 # one level at a time, LEVEL=fp_policer by default
 synth: $(BUILD)/1_synth.v

@@ -2,7 +2,7 @@
 # the project's test command: sign-off groups that need no layout (coverage among them), the lock of the
 # 1.2 GHz grade's configurations, the RTL bench at four clk periods, the policer's flow through global
 # placement, equivalence, early sign-off, the floorplan checker, every level routed with the own checks of the
-# final layouts, and the B0 ECO with its frozen cells and the same checks
+# final layouts, the B0 ECO with its frozen cells and the same checks, and the steppings C0 and C1
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -101,6 +101,23 @@ done
 step b0-constraints-bad make check-b0-constraints-bad
 step b0-checks make b0-checks WORKLOAD_LOG="build/signoff/fernleaf_pol.function/bench/run.test=workload,seed=1.log" \
     B0_CHECKS="check-b0-constraints scan-shift-all reset-check-all check-layout-all clock-slew-all boundary-skew check-workload"
+
+# C0 and C1: the spares on every routed B0 level with their distance check and its faulty case, the packer's
+# metal-only change with its frozen base layers and equivalence, and the bench under C1's switch
+step stepping-configs make check-stepping-configs
+step stepping-configs-bad make check-stepping-configs-bad
+step c0 make c0
+step spare-distance make spare-distance-all
+step spare-distance-bad make spare-distance-bad
+for level in $levels; do
+    step "frozen-${level}_c0" signoff run "signoff/${level}_c0.toml" -j "$jobs" --only lock,placement,frozen \
+        --out "build/signoff/${level}_c0.frozen"
+done
+step c1 make c1
+step "frozen-fp_packer_c1" signoff run signoff/fp_packer_c1.toml -j "$jobs" --only lock,placement,frozen,equiv \
+    --out build/signoff/fp_packer_c1.frozen
+step bench-c1 make bench-c1 BENCH_JOBS="$jobs"
+step bench-c1-bad make bench-c1-bad BENCH_JOBS="$jobs"
 
 echo
 [ "$listed" -gt 0 ] && echo "$listed listed misses (signoff/pending)"

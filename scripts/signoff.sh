@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # every level of a speed grade rebuilt to GDS, the whole sign-off run at each level, then the project's own checks
-# of the final layouts; for the 1.1 GHz grade A0 and then the B0 ECO. GRADE=1200 takes the 1.2 GHz grade alone.
-# RELEASE=1 runs both grades side by side, hands off both and runs the release bars at all nine configurations.
+# of the final layouts; for the 1.1 GHz grade A0, the B0 ECO and, beside them, the steppings C0 and C1. GRADE=1200
+# takes the 1.2 GHz grade alone. RELEASE=1 runs both grades side by side, hands off both and runs the release bars
+# at all fourteen configurations.
 # The summary lists every step, and any failure fails the whole.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -56,7 +57,13 @@ grade_chain() {
     rm -rf "$logs"
     mkdir -p "$logs"
 
-    step layouts make $g route-all final-views sram-view route-top $root/fernleaf_pol/final.def
+    if [ -n "$grade" ]; then
+        step layouts make $g route-all final-views sram-view route-top $root/fernleaf_pol/final.def
+    else
+        step layouts make $g route-all final-views sram-view route-top $root/fernleaf_pol/final.def b0
+        steppings_chain &
+        steppings=$!
+    fi
     step bump-sources make $g check-bump-sources
 
     for level in fp_policer fp_packer fernleaf_pol; do
@@ -91,12 +98,30 @@ grade_chain() {
         done
         step b0-checks make b0-checks
         step b0-constraints-bad make check-b0-constraints-bad
+        step bench-c1 make bench-c1
+        step bench-c1-bad make bench-c1-bad
+        wait $steppings
     fi
 
     # the hand-off views of the grade, with their own checks and faulty cases, unless a release hands off both
     if [ "$release" != 1 ]; then
         step handoff make handoff HANDOFF=build/handoff$suffix HANDOFF_GRADES="${grade:-1100}"
     fi
+}
+
+# C0 and C1 on the routed B0 layouts, beside A0 and B0: the spares and C0's repair round, C0's sign-off runs and
+# own checks, then the packer's metal-only change and C1's runs
+steppings_chain() {
+    step c0-layouts make c0
+    step "signoff-fp_policer_c0" signoff_level fp_policer_c0 &
+    step "signoff-fp_packer_c0" signoff_level fp_packer_c0 &
+    wait
+    step signoff-fernleaf_pol_c0 signoff_level fernleaf_pol_c0
+    step c0-checks make c0-checks
+    step spare-distance-bad make spare-distance-bad
+    step c1-layouts make c1
+    step signoff-fp_packer_c1 signoff_level fp_packer_c1
+    step signoff-fernleaf_pol_c1 signoff_level fernleaf_pol_c1
 }
 
 verdicts() {
@@ -115,7 +140,8 @@ release_level() {
     grep -qE '"verdict": "PASS"' "build/signoff/$level.release/report.json"
 }
 
-a0_configurations="fp_policer fp_packer fernleaf_pol fp_policer_b0 fp_packer_b0 fernleaf_pol_b0"
+a0_configurations="fp_policer fp_packer fernleaf_pol fp_policer_b0 fp_packer_b0 fernleaf_pol_b0 fp_policer_c0 fp_packer_c0
+    fernleaf_pol_c0 fp_packer_c1 fernleaf_pol_c1"
 grade_configurations="fp_policer_1200 fp_packer_1200 fernleaf_pol_1200"
 
 if [ "$release" != 1 ]; then
@@ -162,6 +188,7 @@ step handoff make handoff
 
 if [ ! -s "$logs/failed" ]; then
     for group in "fernleaf_pol fernleaf_pol_b0 fernleaf_pol_1200 fp_packer fp_packer_b0 fp_packer_1200" \
+            "fernleaf_pol_c0 fernleaf_pol_c1 fp_packer_c0 fp_packer_c1 fp_policer_c0" \
             "fp_policer fp_policer_b0 fp_policer_1200"; do
         for level in $group; do
             step "release-$level" release_level "$level" &
