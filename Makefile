@@ -517,12 +517,15 @@ check-bump-sources-bad: $(BUMP_DEF) scripts/bump_sources.py
 	echo "moved feed point: refused"
 
 # layout pictures for the documents, drawn by the open layout viewer from the final DEF of each level and revision,
-# A0 and B0 of the 1.1 GHz grade or, with GRADE=1200, the grade's
+# A0, B0, C0 and C1 of the 1.1 GHz grade or, with GRADE=1200, the grade's
 picture_session = LEVEL=$(1) BUILD=$(2)/$(1) PICTURE_STAGE=final PICTURE_SUFFIX=$(3) BLOCK_BUILD=$(2) QT_QPA_PLATFORM=offscreen \
     openroad -exit -no_init -no_splash flow/picture.tcl 2>&1 | tee $(2)/$(1)/logs/picture_final.log
 ifeq ($(GRADE),)
-pictures: $(foreach level,$(LEVELS),build/$(level)/final.def $(B0)/$(level)/final.def)
-	$(foreach level,$(LEVELS),$(call picture_session,$(level),build,) && $(call picture_session,$(level),$(B0),_b0) && ) true
+pictures: $(foreach level,$(LEVELS),build/$(level)/final.def $(B0)/$(level)/final.def $(C0)/$(level)/final.def) \
+    $(C1)/fp_packer/final.def $(C1)/fernleaf_pol/final.def
+	$(foreach level,$(LEVELS),$(call picture_session,$(level),build,) && $(call picture_session,$(level),$(B0),_b0) && \
+	    $(call picture_session,$(level),$(C0),_c0) && ) \
+	    $(foreach level,fp_packer fernleaf_pol,$(call picture_session,$(level),$(C1),_c1) && ) true
 else
 pictures: $(foreach level,$(LEVELS),$(ROOT)/$(level)/final.def)
 	$(foreach level,$(LEVELS),$(call picture_session,$(level),$(ROOT),$(GS)) && ) true

@@ -146,3 +146,70 @@ fix is in the testbench.
        monitor fails any bus change away from a falling ``pclk`` edge and any access phase with no transfer
        open (verification, 1.2 GHz grade).
      - ``make bench-periods``, ``make bench-protocol-bad``
+
+Spare cells and the metal-only stepping
+---------------------------------------
+
+The plan for steppings C0 and C1 (specification, Spare cells and stepping C0, and Stepping C1) was reviewed in
+the same way, against ordinary operation, limits, mode changes and the budgets. Its rows are numbered apart
+from the table above. The runs named are in the run record *Steppings C0 and C1*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - C1 was to be chosen by a packer parameter set in C1's design description, but a design description
+       sets defines only and sign-off places a hardened block without a parameter override, so C1's RTL, its
+       resynthesis and both benches would have stayed B0's, while the spare-mapped netlist gives drop
+       precedence. Bench, gate simulation and equivalence would fail at ``extN_data[20]`` and
+       ``extN_data[27:24]`` for the quarter of random entries that set both flags.
+     - high
+     - C1's lane is a patch applied to a copy that only C1's design descriptions name, and the model and bench
+       take the define ``FP_STEPPING_C1``, which only those descriptions set. The released RTL does not change.
+     - whole sign-off runs ``fp_packer_c1`` and ``fernleaf_pol_c1``, ``make bench-c1`` (entries with both
+       flags reached in six of ten runs), ``make bench-c1-bad``, and the rebuild of A0, B0 and the 1.2 GHz grade
+       with unchanged netlists and layouts
+   * - S2
+     - Spare flops on B0's balanced tree with no repair step: a flop's load and its clock and tie routes move
+       neighbouring wires, while B0's hold at FF is +4.4 ps in the packer and +6.7 ps in the policer and no B0
+       cell may move or be resized, so a 3 ps miss had no remedy.
+     - high
+     - A spare flop joins a leaf net only where the clock pins stay at or below 70 ps and the sinks keep 15 ps
+       of hold, otherwise the cluster has no flop, and C0 ends with one repair round of hold and slew cells.
+     - whole sign-off runs of the three C0 configurations, with the slew, sinks and hold of each joined net
+       and the hold at FF before and after the repair round
+   * - S3
+     - An incremental route reroutes neighbours and clock wires, and the mapping was to be accepted on setup
+       and slew alone, while its likeliest fault is hold on the short path from the delay line's last register
+       through one AO22 into a class flop.
+     - high
+     - Only the changed nets are routed, every other net held as a copy of its own wires, and a mapping is
+       accepted on whole-level timing at SS and FF with 10 ps of hold uncertainty and the 100 ps transition
+       limit, with spare buffers as the hold remedy.
+     - the spare mapping stage's report and sign-off at ``fp_packer_c1``, with the changed paths before and
+       after and the count of nets whose wires changed
+   * - S4
+     - Spare flops are on no scan chain, while the interface stated that every flip-flop is on a chain.
+     - low
+     - The interface (Scan) and the specification say that spare flops are on no chain and that a flop taken
+       into use by a later change is not tested by scan.
+     - the documents, and ``make scan-shift-all`` on C0 with the released chain lengths
+   * - S5
+     - The top's cells lie along two bands of about 634 um, so the 20 um rule needs about 45 clusters there,
+       about 4% of the top's area rather than 2%.
+     - low
+     - The plan gives the top its own share and its own grid pitch.
+     - ``make spare-distance-all`` at every C0 level and its faulty case ``make spare-distance-bad``
+   * - S6
+     - The 1.2 GHz grade gets neither the spares nor the change.
+     - low
+     - The interface and the integration notes say which parts send a dropped descriptor with its class
+       remarked (A0, B0, C0 and the 1.2 GHz grade) and which does not (C1).
+     - the documents
+

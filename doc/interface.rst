@@ -533,3 +533,7 @@ lie in the policers (meter class k holds chains 4k to 4k + 3), 16 and 17 in the 
 ``clk`` domain and 20 in the ``pclk`` domain. ASAP7's scan flip-flop has only an inverted output, so each stage
 inverts: a chain of odd length delivers the complement of the bit shifted in. The chain lengths are in the
 scan report of the flow.
+
+From stepping C0 on, the spare flops are the exception. They are on no chain, so a spare flop that a later
+change takes into use cannot be tested by scan. Every flip-flop of the logic stays on its chain, with the same
+lengths in every stepping.

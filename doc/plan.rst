@@ -533,3 +533,138 @@ placement is illegal, or when any slack is negative.
 Each level has a B0 sign-off configuration with the same limits and the B0 constraints. Its frozen table holds
 ports, pins and their order, the outline, the clock tree, the logic and the placement of every A0 cell to the
 A0 database, and a goal holds the cells added or moved to 3% of the placed cells.
+
+Spare cells and stepping C0
+---------------------------
+
+B0 has no spare cells, so no change of function could be made in metal alone. Stepping C0 is a base-layer
+stepping of B0 that adds spare clusters at every level, and stepping C1 is the first metal-only change, made on
+C0. Both keep B0's 10 ps of hold uncertainty and 100 ps of maximum transition, which their own limits state.
+The 1.2 GHz grade gets neither the spares nor the change.
+
+A spare set holds each combinational kind once, in RVT cells of the kit, and its own tie cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Area (um2)
+   * - inverter
+     - ``INVx1_ASAP7_75t_R``
+     - 0.044
+   * - buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 0.073
+   * - NAND2, NOR2
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 0.087 each
+   * - AO22, AOI22
+     - ``AO22x1_ASAP7_75t_R``, ``AOI22x1_ASAP7_75t_R``
+     - 0.131, 0.146
+   * - XOR2, XNOR2
+     - ``XOR2x1_ASAP7_75t_R``, ``XNOR2x1_ASAP7_75t_R``
+     - 0.175 each
+   * - tie
+     - ``TIELOx1_ASAP7_75t_R``
+     - 0.044
+
+A set takes 0.96 um2. Every input of a set is tied low through the set's own tie cell, and every output is
+open. A cluster holds a number of sets and at most one flop (``SDFHx1_ASAP7_75t_R``). Clusters lie on a grid
+whose pitch is the largest that fits the core in whole steps below 25 um (28 um at the top, whose cells lie in
+two bands), so that every standard cell lies within 20 um of a complete cluster, while each cluster stays the
+only one within reach of some cells. A grid point that no standard cell lies within 20 um of gets no cluster,
+and after placement a cluster goes when every cell it serves lies within 19 um of another, the 1 um kept for
+the repair cells that come later. The sets per cluster give the level's share of its standard-cell area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Clusters
+     - Sets a cluster
+     - Spare area
+   * - policer
+     - 6 x 4 points, 21.8 x 24.0 um
+     - 22
+     - 4
+     - 92.0 um2, 2.0% of 4,619 um2
+   * - packer
+     - 2 x 3 points, 23.2 x 21.6 um
+     - 6
+     - 6
+     - 35.0 um2, 1.9% of 1,855 um2
+   * - top
+     - 23 x 5 points, 27.5 x 24.0 um
+     - 58
+     - 1
+     - 62.4 um2, 4.9% of 1,274 um2
+
+The top's cells lie along two bands of about 634 um, beside the west region under the packer and in the
+channels, so its share is about twice a partition's. Instance names start with ``spare_`` (``spare_N_KINDS``,
+cluster N, set S), and the tie nets are ``spare_N_lowS``. Spares count in power, utilization, the Vt mix and
+every other figure of their level.
+
+A spare flop joins a leaf net of the clock tree in C0 and is placed beside the net's sinks, because C1 freezes
+the tree's sinks and a later change could not add one. It joins only a net driven by a tree buffer, with no
+memory or partition on it, whose nearest sink lies within 10 um of the cluster, whose clock pins have at most
+70 ps of slew, and whose sinks have at least 15 ps of hold slack, which leaves the 5 ps repair margin after the
+extra load. Otherwise the cluster has no flop. The flop's data, scan input and scan enable are tied low and its
+output is open. Spare flops are on no scan chain, so a flop that a later change takes into use is not tested by
+scan.
+
+C0 is made on each routed B0 database in one layout session, from the partitions to the top. The session
+takes out the fill, locks every B0 cell, places the clusters at their grid points and legalizes only them, and
+routes their tie nets and the leaf nets that gained a flop. One repair round as in B0 follows, which may add
+hold and slew cells only, named ``c0_*``. No B0 cell is moved or resized and the RTL does not change. The final
+stage fills the rows again. Each level's C0 configuration holds its ports, pins, outline, clock tree, logic and
+the placement of every B0 cell to B0's final layout, with the spares excepted by name, since their flops add
+sinks to the tree.
+
+Stepping C1
+-----------
+
+C1 gives a drop precedence over a remark (interface, Drop and remark in stepping C1). It changes only the packer. Its policers are
+C0's, and its top is C0's top with the packer's C1 views. The released RTL stays as it is. C1's lane is a patch
+that make applies to a copy of ``fp_packer_lane.sv``, and only C1's design descriptions name the copy, because
+sign-off places a hardened block without a parameter override and a design description sets defines only. The
+reference model and the testbench take the define ``FP_STEPPING_C1``, which only C1's descriptions set.
+
+On the routed C0 packer the change needs, in each lane, the next value of the drop flag (fields register bit
+21), the data inputs of the remark flag (bit 20) and of the four class bits after remarking (bits 27:24), and
+the class as received (bits 31:28):
+
+.. list-table::
+   :header-rows: 1
+
+   * - New gate
+     - Spare kind
+     - Function
+   * - ``drop_L``
+     - buffer
+     - the drop flag's next value, so that the flag's own net keeps its load
+   * - ``keep_L``
+     - inverter
+     - not ``drop_L``
+   * - ``remark_nL``
+     - inverter
+     - the old remark flag's next value, inverted
+   * - ``remark_L``
+     - NOR2
+     - ``drop_L`` nor ``remark_nL``, into the remark flag
+   * - ``class_L_B``
+     - AO22
+     - ``drop_L`` and class as received, or ``keep_L`` and the old class bit, into class bit B
+
+That is 16 spares in the packer. The spare mapping stage takes the change list, maps each new gate onto the
+nearest free spare of its kind (one whose output has no net), rewires the spare's inputs from its tie net to
+their sources and its output to the flop, and routes only the changed nets. Every other routed net is held
+for the route as a special copy of its own wires, which the routers leave alone and route around, so it keeps
+its C0 wires. The same stage serves the next change with a new list. Every cell keeps its master, place and
+orientation, fill included, which C1's limits hold against C0's final layout. A mapping is accepted on a
+whole-level timing run at SS and FF with 10 ps of hold uncertainty in the flow's constraints, in which scan
+enable is free so that functional and shift paths are both timed, with no slew over 100 ps and no route
+violation. Hold at FF is the likelier miss on the short path from the delay line's last register through one
+AO22, and a spare buffer is its remedy. A mapping that misses changes (another spare, a spare buffer, another
+decomposition), and the base layers stay as they are. Equivalence is proved against the resynthesized C1 RTL.
