@@ -417,6 +417,24 @@ $(C1)/fernleaf_pol/blocks/fp_packer.lef: $(C1)/fp_packer/final.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
+# C1 leaves the top's layout exactly as C0's, which sign-off's frozen check refuses to compare (its start would be
+# the final layout itself), so the two final DEFs are compared here, and a copy with one cell moved is refused.
+.PHONY: check-c1-top check-c1-top-bad
+same_layout = cmp $(1) $(2) && echo "$(2): the same layout as $(1), every cell, pin and wire"
+
+check-c1-top: $(C0)/fernleaf_pol/final.def $(C1)/fernleaf_pol/final.def
+	@$(call same_layout,$(C0)/fernleaf_pol/final.def,$(C1)/fernleaf_pol/final.def)
+
+check-c1-top-bad: $(C1)/fernleaf_pol/final.def
+	@mkdir -p $(C1)/faults
+	awk '!moved && /^    - u_feed0\./ && /PLACED \( [0-9]+ [0-9]+ \)/ { $$7 = $$7 + 54; moved = 1 } 1' $< > $(C1)/faults/fernleaf_pol.def
+	@! cmp -s $< $(C1)/faults/fernleaf_pol.def || { echo "no cell was moved"; exit 1; }
+	@status=0; { $(call same_layout,$(C0)/fernleaf_pol/final.def,$(C1)/faults/fernleaf_pol.def); } \
+	    > $(C1)/faults/check_c1_top.log 2>&1 || status=$$?; \
+	cat $(C1)/faults/check_c1_top.log; \
+	if [ $$status -ne 1 ]; then echo "a top with one cell moved was not refused"; exit 1; fi; \
+	echo "C1 top with one cell moved: refused"
+
 # the packer's C1 database, GDS, views and resynthesized netlist, and the top finished with them
 c1: $(C1)/fp_packer/1_synth.v $(foreach level,fp_packer fernleaf_pol,$(C1)/$(level)/final.gds $(C1)/$(level)/final.def) \
     $(foreach corner,ss tt ff,$(C1)/fp_packer/final_$(corner).lib)

@@ -114,6 +114,8 @@ for level in $levels; do
         --out "build/signoff/${level}_c0.frozen"
 done
 step c1 make c1
+step c1-top make check-c1-top
+step c1-top-bad make check-c1-top-bad
 step "frozen-fp_packer_c1" signoff run signoff/fp_packer_c1.toml -j "$jobs" --only lock,placement,frozen,equiv \
     --out build/signoff/fp_packer_c1.frozen
 step bench-c1 make bench-c1 BENCH_JOBS="$jobs"

@@ -120,6 +120,8 @@ steppings_chain() {
     step c0-checks make c0-checks
     step spare-distance-bad make spare-distance-bad
     step c1-layouts make c1
+    step c1-top make check-c1-top
+    step c1-top-bad make check-c1-top-bad
     step signoff-fp_packer_c1 signoff_level fp_packer_c1
     step signoff-fernleaf_pol_c1 signoff_level fernleaf_pol_c1
 }
