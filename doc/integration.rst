@@ -501,6 +501,61 @@ The B0 configurations also name 10 ps of hold uncertainty for every clock, but s
 first matching entry, which is the limits' 5 ps, so the project's own check ``make check-b0-constraints`` holds
 the 10 ps and the 100 ps in every B0 mode file.
 
+Spares and steppings C0 and C1
+------------------------------
+
+C0 is B0 with spare clusters at every level, and C1 changes the packer in metal alone on C0 (Fernleaf-POL
+specification, Spare cells and stepping C0, and Stepping C1). Both keep B0's pins, outline, abstracts and clock
+entry points, and ``make handoff`` writes their views as the revisions ``c0`` and ``c1`` beside ``a0``, ``b0``
+and ``1200``. C1's policers are C0's. An entry of the class table that sets both its drop and remark flags sends
+a dropped descriptor with its class remarked in A0, B0, C0 and the 1.2 GHz grade, and with the remark flag 0 and
+the class as received in C1 (Fernleaf-POL interface, Drop and remark in stepping C1). The 1.2 GHz grade has no
+spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Sets each
+     - Spare flops
+     - Spare area
+     - Largest distance from a cell
+   * - ``fp_policer``
+     - 22, on a 6 x 4 grid of 21.8 x 24.0 um
+     - 4
+     - 20
+     - 92.0 um2 (2.0%)
+     - 18.8 um
+   * - ``fp_packer``
+     - 6, on a 2 x 3 grid of 23.2 x 21.6 um
+     - 6
+     - 1
+     - 35.0 um2 (1.9%)
+     - 16.0 um
+   * - ``fernleaf_pol``
+     - 58, on a 23 x 5 grid of 27.5 x 24.0 um, in the bands, the west region and the channels
+     - 1
+     - 18
+     - 62.4 um2 (4.9%)
+     - 18.1 um
+
+Each cluster's cells are named ``spare_N_*`` with cluster number N, and ``spare_distance.rpt`` beside each
+level's C0 layout lists every cluster's centre. The spare flops' clock pins sit on the leaf nets named in the
+spare stage's report, and their data, scan input and enable are tied low. They are on no scan chain, so a
+flop taken into use is not tested by scan. In C1, 16 of the packer's spares in clusters 1, 2 and 3 are in use.
+
+A later metal-only change follows C1. Its RTL change is a patch in eco/ applied to a copy that only the new
+stepping's design descriptions name, so the released netlists stay as they are. The change is written as a
+list of new gates, each with its spare kind, the flop whose data input it drives and its inputs, which name the
+net at a flop's data input in the stepping below or another new gate. The spare mapping stage maps each gate
+onto the nearest free spare of its kind, rewires it and routes only the changed nets, holding every other net's
+wires. It fails on any negative slack at SS or FF in the flow's constraints with 10 ps of hold uncertainty, on
+a net over 100 ps of transition, or on a route violation, and the list is then changed (a spare buffer against
+slew or hold, another decomposition). The stepping's sign-off configuration holds the base layers of the
+stepping below, and its equivalence check compares the mapped netlist with the resynthesized RTL. Each cluster
+holds a buffer of every set, so buffers for hold are found beside every change.
+
 1.2 GHz grade
 -------------
 

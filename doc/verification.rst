@@ -294,3 +294,48 @@ grade has no utilization target, since it keeps the 1.1 GHz outline, so its util
 1.1 GHz target, and the layout check's faulty placements for the grade are a missing placement, one of another
 level and one of another core. The B0 constraint check does not apply, since the grade's limits hold 10 ps and
 100 ps in sign-off itself.
+
+Stepping C1
+-----------
+
+The reference model and the testbench take the define ``FP_STEPPING_C1``, which only C1's design descriptions
+set. Under it the model clears the remark flag of an entry whose drop flag is set before it forms the class and
+the words, so the CRC follows, and the bench counts the checked descriptors whose entry sets both flags. A run
+that wrote the class table and checked at least 256 words but reached no such descriptor fails. The class table
+is drawn at random, so about a quarter of its entries set both flags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Descriptors with both flags
+     - Class-table writes
+   * - ``test=workload,seed=1``
+     - 8,225
+     - 74
+   * - ``test=hazard,seed=2``
+     - 1,584
+     - 48
+   * - ``test=apb,seed=4``
+     - 457
+     - 31
+   * - ``test=reset,seed=6``
+     - 3,312
+     - 240
+   * - ``test=color3,seed=8``
+     - 1,205
+     - 32
+   * - ``test=handshake,seed=10``
+     - 1
+     - 56
+   * - ``age``, ``timeout``, ``preset``, ``burst``
+     - 0
+     - 0
+
+The counts are the simulator's in ``make bench-c1``. Sign-off's own simulator draws other random numbers, and
+gave 7,926 and 1,243 in ``workload`` and ``color3``. ``make bench-c1-bad`` runs three faulty cases, each of
+which must fail: the C1 bench on the released lane, the released bench on the C1 lane (both at edge 15045 of
+``test=workload``, in bits 20, 25 to 27 and the CRC), and a C1 bench whose class table sets no drop flag, on the
+both-flag count. With the define off, the released run list gave byte-identical logs with the model and bench
+before and after the switch was added, at 0.909 and 0.833 ns. The handshake run reaches one such descriptor
+only, since it checks 16 descriptors of one class.
