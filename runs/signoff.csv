@@ -45,6 +45,36 @@ fernleaf_pol_b0,setup_slack_ns,0.115205
 fernleaf_pol_b0,synth_cells,3160
 fernleaf_pol_b0,timed_endpoints,7248
 fernleaf_pol_b0,wire_length_um,219895
+fernleaf_pol_c0,bench_latency_cycles,17
+fernleaf_pol_c0,bench_throughput_pct,100
+fernleaf_pol_c0,cell_area_um2,1200.78
+fernleaf_pol_c0,core_area_um2,75830.8
+fernleaf_pol_c0,die_area_um2,77460.7
+fernleaf_pol_c0,excepted_endpoints,340
+fernleaf_pol_c0,exceptions,9
+fernleaf_pol_c0,hold_slack_ns,0.005606
+fernleaf_pol_c0,max_delays_ns,5.909
+fernleaf_pol_c0,period_ns,0.909
+fernleaf_pol_c0,power_mw,112.504
+fernleaf_pol_c0,setup_slack_ns,0.114904
+fernleaf_pol_c0,synth_cells,3160
+fernleaf_pol_c0,timed_endpoints,7248
+fernleaf_pol_c0,wire_length_um,220233
+fernleaf_pol_c1,bench_latency_cycles,17
+fernleaf_pol_c1,bench_throughput_pct,100
+fernleaf_pol_c1,cell_area_um2,1200.78
+fernleaf_pol_c1,core_area_um2,75830.8
+fernleaf_pol_c1,die_area_um2,77460.7
+fernleaf_pol_c1,excepted_endpoints,340
+fernleaf_pol_c1,exceptions,9
+fernleaf_pol_c1,hold_slack_ns,0.005606
+fernleaf_pol_c1,max_delays_ns,5.909
+fernleaf_pol_c1,period_ns,0.909
+fernleaf_pol_c1,power_mw,112.511
+fernleaf_pol_c1,setup_slack_ns,0.114904
+fernleaf_pol_c1,synth_cells,3160
+fernleaf_pol_c1,timed_endpoints,7248
+fernleaf_pol_c1,wire_length_um,220233
 fp_packer,bench_latency_cycles,17
 fp_packer,bench_throughput_pct,100
 fp_packer,cell_area_um2,1823.14
@@ -88,6 +118,34 @@ fp_packer_b0,setup_slack_ns,0.127758
 fp_packer_b0,synth_cells,8245
 fp_packer_b0,timed_endpoints,14954
 fp_packer_b0,wire_length_um,45572.7
+fp_packer_c0,bench_latency_cycles,17
+fp_packer_c0,bench_throughput_pct,100
+fp_packer_c0,cell_area_um2,1883.52
+fp_packer_c0,core_area_um2,3009.31
+fp_packer_c0,die_area_um2,3306.74
+fp_packer_c0,excepted_endpoints,0
+fp_packer_c0,exceptions,2
+fp_packer_c0,hold_slack_ns,0.005441
+fp_packer_c0,period_ns,0.909
+fp_packer_c0,power_mw,5.37502
+fp_packer_c0,setup_slack_ns,0.131508
+fp_packer_c0,synth_cells,8245
+fp_packer_c0,timed_endpoints,14954
+fp_packer_c0,wire_length_um,46018.5
+fp_packer_c1,bench_latency_cycles,17
+fp_packer_c1,bench_throughput_pct,100
+fp_packer_c1,cell_area_um2,1883.52
+fp_packer_c1,core_area_um2,3009.31
+fp_packer_c1,die_area_um2,3306.74
+fp_packer_c1,excepted_endpoints,0
+fp_packer_c1,exceptions,2
+fp_packer_c1,hold_slack_ns,0.005527
+fp_packer_c1,period_ns,0.909
+fp_packer_c1,power_mw,5.38214
+fp_packer_c1,setup_slack_ns,0.130856
+fp_packer_c1,synth_cells,8238
+fp_packer_c1,timed_endpoints,14954
+fp_packer_c1,wire_length_um,46425.6
 fp_policer,bench_latency_cycles,17
 fp_policer,bench_throughput_pct,100
 fp_policer,cell_area_um2,4480.54
@@ -131,3 +189,17 @@ fp_policer_b0,setup_slack_ns,0.050528
 fp_policer_b0,synth_cells,24481
 fp_policer_b0,timed_endpoints,24584
 fp_policer_b0,wire_length_um,177663
+fp_policer_c0,bench_latency_cycles,17
+fp_policer_c0,bench_throughput_pct,100
+fp_policer_c0,cell_area_um2,4632.53
+fp_policer_c0,core_area_um2,12550.6
+fp_policer_c0,die_area_um2,13188.3
+fp_policer_c0,excepted_endpoints,0
+fp_policer_c0,exceptions,2
+fp_policer_c0,hold_slack_ns,0.007738
+fp_policer_c0,period_ns,0.909
+fp_policer_c0,power_mw,25.1701
+fp_policer_c0,setup_slack_ns,0.05029
+fp_policer_c0,synth_cells,24481
+fp_policer_c0,timed_endpoints,24584
+fp_policer_c0,wire_length_um,178682
