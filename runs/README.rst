@@ -961,10 +961,61 @@ run gave but that no record kept.
      - 0
      - 1,285 + 56,060
      - ``c331bd6``
+   * - C0 record, ``--record``
+     - ``fp_policer_c0``
+     - sign-off, SIGNOFF PASS
+     - +50.3
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 4,632 + 2,247
+     - ``81c3023``
+   * - C0 record, ``--record``
+     - ``fp_packer_c0``
+     - sign-off, SIGNOFF PASS
+     - +131.5
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 1,884
+     - ``81c3023``
+   * - C0 record, ``--record``
+     - ``fernleaf_pol_c0``
+     - sign-off, SIGNOFF PASS
+     - +114.9
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 1,201 + 56,060
+     - ``81c3023``
+   * - C1 record, ``--record``
+     - ``fp_packer_c1``
+     - sign-off, SIGNOFF PASS
+     - +130.9
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 1,884
+     - ``81c3023``
+   * - C1 record, ``--record``
+     - ``fernleaf_pol_c1``
+     - sign-off, SIGNOFF FAIL on frozen alone (start equal to the final layout), listed as a tool row
+     - +114.9
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 1,201 + 56,060
+     - ``81c3023``
 
 The records: 2026-12-25-trial.rst, 2026-12-25-partitions-routed.rst, 2026-12-25-signoff-first.rst,
 2026-12-25-signoff-pass.rst, 2026-12-25-b0-eco.rst, 2026-12-26-closure.rst, 2026-12-26-release-1.0.rst,
-2026-12-26-grade-1200.rst, 2026-12-26-release-1.1.rst and 2026-12-26-release-1.2.rst. The rows of sign-off runs give the sign-off command's own
+2026-12-26-grade-1200.rst, 2026-12-26-release-1.1.rst, 2026-12-26-release-1.2.rst and
+2026-12-26-steppings-c0-c1.rst. The rows of sign-off runs give the sign-off command's own
 figures, from its own extraction, and the rows of the flow its own.
 
 The failed and open runs kept only the figures that their records quote. The sign-off command empties its report

@@ -49,7 +49,9 @@ feeds the 1.2 GHz policer's memories from its clock pin, which took its memory-i
 
 ## Status
 
-Both grades are signed off: the 1.1 GHz grade (A0 and B0) here and the 1.2 GHz grade below. Closed for the
+Both grades are signed off: the 1.1 GHz grade (A0 and B0) here and the 1.2 GHz grade below. Steppings C0 and
+C1 are signed off at every level but the C1 top, whose frozen check the sign-off command cannot run on a
+layout equal to its start (Steppings C0 and C1 below). Closed for the
 1.1 GHz grade: every level of both revisions gives SIGNOFF PASS in a whole sign-off run in both modes, `func` and
 `shift`, at SS, TT and FF, with the outline at RTL freeze as a goal, and every own check and faulty case
 passes. The runs of commit `28a184d`, recorded in runs/signoff.csv by commit `3154924`, give the figures
@@ -148,18 +150,48 @@ The sign-off figures come from the `--record` runs of commit `4cf6983`, recorded
 change, and its figures are those of release 1.1. The release 1.2 run of commit `c331bd6` repeated them all,
 faulty cases included.
 
+## Steppings C0 and C1
+
+C0 is B0 with spare clusters at every level and one repair round of hold and slew cells, and C1 makes drop take
+precedence over remark in the packer, in metal alone on C0 (runs/2026-12-26-steppings-c0-c1.rst, Fernleaf-POL
+specification, Spare cells and stepping C0, and Stepping C1). Both run at 1.1 GHz with B0's 10 ps of hold
+uncertainty and 100 ps of transition, which their locked limits state. Their configurations are
+`signoff/LEVEL_c0.toml` and `signoff/LEVEL_c1.toml` (packer and top), written from B0's by
+scripts/stepping_config.py, and `make c0` and `make c1` build them in build/c0 and build/c1.
+
+C0 is signed off at every level, and C1 at the packer. The top of C1 is C0's top with the packer's C1 views, and
+its final DEF equals C0's byte for byte, so sign-off's frozen check stops there ("frozen.start is the final
+layout itself"). That item and its release bar stand in signoff/pending as `tool:` rows, `make check-c1-top`
+compares the two layouts in its place, and every other check of the C1 top passes.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| whole sign-off run, C0 | SIGNOFF PASS | PASS at all three levels | `--record` runs of commit `81c3023` |
+| whole sign-off run, C1 | SIGNOFF PASS | packer PASS (equivalence with the resynthesized C1 RTL, base layers of C0 kept, 48 nets rerouted); top FAIL on frozen alone, listed as a `tool:` row | the same |
+| spare share of standard-cell area | about 2%, the top about 4% | policer 2.0% (22 clusters), packer 1.9% (6), top 4.9% (58) | `make c0` |
+| largest distance from a cell to a complete cluster | at most 20 um | 18.75, 15.97, 18.13 um; 34.2 to 36.5 um with one cluster taken out, refused | `make spare-distance-all`, `make spare-distance-bad` |
+| spare flops on leaf nets | slew and hold margins kept | 20, 1 and 18 flops; clock-pin slew at most 66.3 ps, sinks' hold at least 14.9 ps | spare stage report |
+| hold at FF before and after the repair round | met | +6.7 -> +7.8, +5.5 -> +6.9, +8.0 -> +8.0 ps (flow) | repair round report |
+| setup at SS, hold at FF, C0 | met | policer +50.3 / +7.7 ps, packer +131.5 / +5.4 ps, top +114.9 / +5.6 ps | sign-off |
+| C1 mapping | whole-level timing met at SS and FF, 100 ps transition | 16 spares (2 BUF, 4 INV, 2 NOR2, 8 AO22), setup +85.2 ps, hold +6.8 ps (flow), no slew miss; sign-off +130.9 / +5.5 ps | `make c1` |
+| C1 bench | entries with drop and remark both set reached | 10 of 10 runs pass, six reach them (8,225 in `workload`) | `make bench-c1`, `make bench-c1-bad` |
+| own checks on C0 | as at 1.1 GHz | all pass: utilization 53.2/57.9% at placement, SLVT chip 5.5%, hold cells chip 2.8%, clock slew 77.7 ps, boundary skew 22.9 ps, flat +46.9 / +6.0 ps | `make c0-checks` |
+| released configurations | unchanged | B0 rebuilt with the new ECO stage: same sha256 of every final DEF, GDS, SPEF and view; A0 and 1.2 GHz stages unchanged | runs/2026-12-26-steppings-c0-c1.rst |
+
 ## Sign-off
 
 The project's sign-off is the installed `signoff` command, which the project needs and does not contain.
 Each level has its configuration in signoff/ for each grade and revision (`fp_policer.toml`, `fp_packer.toml`,
-`fernleaf_pol.toml`, the B0 files `*_b0.toml` and the 1.2 GHz grade's `*_1200.toml`), which includes the locked
-limits of its grade. Only SIGNOFF PASS at every level counts as signed off. Items not met stand in
-signoff/pending, which now holds one project row: the 1.2 GHz grade's boundary skew over the 30 ps margin.
+`fernleaf_pol.toml`, the B0 files `*_b0.toml`, the 1.2 GHz grade's `*_1200.toml` and the steppings' `*_c0.toml`
+and `*_c1.toml`), which includes the locked limits of its grade or stepping. Only SIGNOFF PASS at every level
+counts as signed off. Items not met stand in signoff/pending, which now holds a project row for the 1.2 GHz
+grade's boundary skew over the 30 ps margin and two `tool:` rows for the C1 top's frozen check and its
+release bar.
 `make signoff` rebuilds every level of the 1.1 GHz grade from its sources to GDS, runs the whole sign-off command
 at each level, partitions first, and then the own checks of the final layouts, each also on a faulty case that
-it must refuse, for A0 and then for B0, and writes the hand-off views. `make signoff GRADE=1200` does the same
-for the 1.2 GHz grade. `make release` runs both grades side by side, hands off both, and then runs sign-off's
-release bars (`signoff run --release`) at all nine configurations.
+it must refuse, for A0 and then for B0, with C0 and C1 beside them, and writes the hand-off views. `make signoff
+GRADE=1200` does the same for the 1.2 GHz grade. `make release` runs both grades side by side, hands off both,
+and then runs sign-off's release bars (`signoff run --release`) at all fourteen configurations.
 
 The 1.2 GHz grade's sign-off configurations and design descriptions are written by scripts/grade_config.py from
 the 1.1 GHz ones, and `make check-grade-configs` holds them to it.
@@ -173,7 +205,9 @@ the routed partitions), early sign-off on every placed level, the own checks of 
 on its faulty case, and the B0 ECO with the sign-off frozen and goal checks and the own checks on its layouts.
 For the 1.2 GHz grade it checks the three configurations against the lock and against their generator. It runs
 the RTL testbench at `clk` periods of 0.800, 0.833, 0.909 and 0.950 ns at three seeds, and the faulty copies of
-the testbench's APB sequencing.
+the testbench's APB sequencing. For C0 and C1 it checks the configurations against their generator, builds
+both steppings on the routed B0 levels, runs the spare distance and its faulty case, the C0 and C1 freezes with
+C1's equivalence, the C1 top's comparison with C0's and its faulty case, and the C1 bench with its faulty cases.
 Flat timing and its faulty cases need each level's whole sign-off run, so only `make signoff` runs them.
 
 | Command | Result |
@@ -190,16 +224,23 @@ Flat timing and its faulty cases need each level's whole sign-off run, so only `
 | `make bump-sources` | the top's feed points under the bumps, written into its sign-off configuration |
 | `make b0` | the B0 ECO on every routed level, with its final databases, GDS and views in build/b0 |
 | `make b0-checks` | every own check of the final layouts, on the B0 layouts |
-| `make handoff` | database, GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone constraints and a manifest of A0, B0 and the 1.2 GHz grade in build/handoff |
+| `make handoff` | database, GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone constraints and a manifest of A0, B0, C0, C1 and the 1.2 GHz grade in build/handoff |
 | `make pictures` | the layout picture of each level in doc/images |
 | `make bench-reset` | the bench's reset and preset runs from random start states at three seeds each |
 | `make bench-periods` | every run of the bench's run list on the RTL at `clk` periods of 0.800 to 0.950 ns, at three seeds |
 | `make bench-protocol-bad` | two faulty copies of the bench's APB sequencing, each of which must fail with its self-check's message |
 | `make check-b0-constraints` | B0's hold uncertainty and transition limit in every B0 mode file |
+| `make c0` | spare clusters on every routed B0 level and the repair round, with final databases, GDS and views in build/c0 |
+| `make c0-checks` | every own check of the final layouts on C0, with the spare distance |
+| `make spare-distance-all` | the largest distance from a standard cell to a complete spare cluster at each C0 level |
+| `make c1` | the packer's C1 RTL resynthesized, the spare mapping of eco/c1/changes.txt on C0, and the top finished with it, in build/c1 |
+| `make check-c1-top` | the C1 top's layout compared with C0's |
+| `make bench-c1` | the bench's run list on the C1 RTL with the model and bench under the C1 switch |
+| `make check-stepping-configs` | the configurations of C0 and C1 as scripts/stepping_config.py writes them |
 | `make signoff` | every level rebuilt to GDS, the whole sign-off run at each, every own check, then the same for B0, and the hand-off views |
 | `make ... GRADE=1200` | any target above for the 1.2 GHz grade, in build/1200 (`make signoff GRADE=1200`, `make check-layout-all GRADE=1200`) |
 | `make check-grade-configs` | the 1.2 GHz grade's configurations as scripts/grade_config.py writes them |
-| `make release` | both grades' `make signoff` side by side, the hand-off of both, then the release bars at all nine configurations |
+| `make release` | both grades' `make signoff` side by side, the hand-off of both, then the release bars at all fourteen configurations |
 | `make ci` | the test command above |
 
 build/ should be a link to a folder outside the repository, so that a clean checkout starts empty. The tools
