@@ -40,6 +40,15 @@ step() {
 
 levels="fp_policer fp_packer fernleaf_pol"
 
+# The mutant check reads only the RTL and the bench, so it runs beside every other step and is judged at the end.
+(
+    signoff run signoff/fernleaf_pol.toml -j "$jobs" --only mutants --out build/signoff/fernleaf_pol.mutants \
+        > "$logs/mutants.run.log" 2>&1
+    echo $? > "$logs/mutants.status"
+) &
+mutants=$!
+mutants_start=$SECONDS
+
 for level in $levels; do
     step "function-$level" signoff run "signoff/$level.toml" -j "$jobs" --only lock,design,bench,coverage --out "build/signoff/$level.function"
 done
@@ -59,7 +68,6 @@ step bench-reset-bad make bench-reset-bad
 step bench-periods make bench-periods-ci BENCH_JOBS="$jobs"
 step bench-protocol-bad make bench-protocol-bad
 
-step mutants signoff run signoff/fernleaf_pol.toml -j "$jobs" --only mutants --out build/signoff/fernleaf_pol.mutants
 
 step flow-policer make ci-flow
 step equivalence-policer make equivalence LEVEL=fp_policer
@@ -120,6 +128,10 @@ step "frozen-fp_packer_c1" signoff run signoff/fp_packer_c1.toml -j "$jobs" --on
     --out build/signoff/fp_packer_c1.frozen
 step bench-c1 make bench-c1 BENCH_JOBS="$jobs"
 step bench-c1-bad make bench-c1-bad BENCH_JOBS="$jobs"
+
+wait $mutants
+echo "mutants ran for $((SECONDS - mutants_start)) s beside the steps above"
+step mutants bash -c "cat '$logs/mutants.run.log'; exit \$(cat '$logs/mutants.status' 2>/dev/null || echo 1)"
 
 echo
 [ "$listed" -gt 0 ] && echo "$listed listed misses (signoff/pending)"
