@@ -422,13 +422,15 @@ $(C1)/fernleaf_pol/blocks/fp_packer.lef: $(C1)/fp_packer/final.lef
 .PHONY: check-c1-top check-c1-top-bad
 same_layout = cmp $(1) $(2) && echo "$(2): the same layout as $(1), every cell, pin and wire"
 
-check-c1-top: $(C0)/fernleaf_pol/final.def $(C1)/fernleaf_pol/final.def
+# Like the other checks of the final layouts, these read the layouts as they stand and never start the flow.
+check-c1-top:
 	@$(call same_layout,$(C0)/fernleaf_pol/final.def,$(C1)/fernleaf_pol/final.def)
 
-check-c1-top-bad: $(C1)/fernleaf_pol/final.def
+check-c1-top-bad:
 	@mkdir -p $(C1)/faults
-	awk '!moved && /^    - u_feed0\./ && /PLACED \( [0-9]+ [0-9]+ \)/ { $$7 = $$7 + 54; moved = 1 } 1' $< > $(C1)/faults/fernleaf_pol.def
-	@! cmp -s $< $(C1)/faults/fernleaf_pol.def || { echo "no cell was moved"; exit 1; }
+	awk '!moved && /^    - u_feed0\./ && /PLACED \( [0-9]+ [0-9]+ \)/ { $$7 = $$7 + 54; moved = 1 } 1' \
+	    $(C1)/fernleaf_pol/final.def > $(C1)/faults/fernleaf_pol.def
+	@! cmp -s $(C1)/fernleaf_pol/final.def $(C1)/faults/fernleaf_pol.def || { echo "no cell was moved"; exit 1; }
 	@status=0; { $(call same_layout,$(C0)/fernleaf_pol/final.def,$(C1)/faults/fernleaf_pol.def); } \
 	    > $(C1)/faults/check_c1_top.log 2>&1 || status=$$?; \
 	cat $(C1)/faults/check_c1_top.log; \

@@ -60,15 +60,16 @@ grade_chain() {
     if [ -n "$grade" ]; then
         step layouts make $g route-all final-views sram-view route-top $root/fernleaf_pol/final.def
     else
-        step layouts make $g route-all final-views sram-view route-top $root/fernleaf_pol/final.def b0
+        # One make builds every layout of A0, B0, C0 and C1 before the steppings' runs fork, since two makes
+        # at once would rewrite the same stage stamps.
+        step layouts make $g route-all final-views sram-view route-top $root/fernleaf_pol/final.def b0 c0 c1
         steppings_chain &
         steppings=$!
     fi
     step bump-sources make $g check-bump-sources
 
-    for level in fp_policer fp_packer fernleaf_pol; do
-        step "signoff-$level$suffix" signoff_level "$level$suffix"
-    done
+    partitions_signoff "$suffix"
+    step "signoff-fernleaf_pol$suffix" signoff_level "fernleaf_pol$suffix"
 
     # the RTL bench's reset runs and period sweep serve both grades, and run once in a release
     if [ "$release" != 1 ] || [ -z "$grade" ]; then
@@ -92,10 +93,8 @@ grade_chain() {
 
     # B0: the ECO on each routed level, its whole sign-off run at each level, and the own checks again
     if [ -z "$grade" ]; then
-        step b0-layouts make b0
-        for level in fp_policer fp_packer fernleaf_pol; do
-            step "signoff-${level}_b0" signoff_level "${level}_b0"
-        done
+        partitions_signoff _b0
+        step signoff-fernleaf_pol_b0 signoff_level fernleaf_pol_b0
         step b0-checks make b0-checks
         step b0-constraints-bad make check-b0-constraints-bad
         step bench-c1 make bench-c1
@@ -112,18 +111,24 @@ grade_chain() {
 # C0 and C1 on the routed B0 layouts, beside A0 and B0: the spares and C0's repair round, C0's sign-off runs and
 # own checks, then the packer's metal-only change and C1's runs
 steppings_chain() {
-    step c0-layouts make c0
-    step "signoff-fp_policer_c0" signoff_level fp_policer_c0 &
-    step "signoff-fp_packer_c0" signoff_level fp_packer_c0 &
-    wait
+    partitions_signoff _c0
     step signoff-fernleaf_pol_c0 signoff_level fernleaf_pol_c0
     step c0-checks make c0-checks
     step spare-distance-bad make spare-distance-bad
-    step c1-layouts make c1
     step c1-top make check-c1-top
     step c1-top-bad make check-c1-top-bad
     step signoff-fp_packer_c1 signoff_level fp_packer_c1
     step signoff-fernleaf_pol_c1 signoff_level fernleaf_pol_c1
+}
+
+# both partitions' whole runs side by side, which the top's run then reads
+partitions_signoff() {
+    local suffix="$1" runs=()
+    for level in fp_policer fp_packer; do
+        step "signoff-$level$suffix" signoff_level "$level$suffix" &
+        runs+=($!)
+    done
+    wait "${runs[@]}"
 }
 
 verdicts() {
