@@ -456,7 +456,8 @@ endif
 ifneq ($(filter 1200,$(HANDOFF_GRADES)),)
 	$(MAKE) --no-print-directory GRADE=1200 route-all final-views route-top build/1200/fernleaf_pol/final.def
 endif
-	HANDOFF=$(HANDOFF) HANDOFF_GRADES='$(HANDOFF_GRADES)' B0=$(B0) PNR_RUN='$(PNR_RUN)' LOG_FAILURES='$(LOG_FAILURES)' \
+	HANDOFF=$(HANDOFF) HANDOFF_GRADES='$(HANDOFF_GRADES)' HANDOFF_REVISIONS='$(HANDOFF_REVISIONS)' B0=$(B0) \
+	    PNR_RUN='$(PNR_RUN)' LOG_FAILURES='$(LOG_FAILURES)' \
 	    bash scripts/handoff.sh
 
 # the 1.2 GHz grade's configurations as their generator writes them, and a copy with one budget changed refused

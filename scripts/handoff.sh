@@ -141,6 +141,11 @@ for grade in ${HANDOFF_GRADES:-1100 1200}; do
     esac
 done
 
+# HANDOFF_REVISIONS names some of them alone, for a release split by stepping
+if [ -n "${HANDOFF_REVISIONS:-}" ]; then
+    read -r -a revisions <<< "$HANDOFF_REVISIONS"
+fi
+
 # layouts, constraint suffix and partition views of a revision
 revision_root() {
     case $1 in

@@ -9,6 +9,13 @@ cd "$(dirname "$0")/.."
 
 grade=${GRADE:-}
 release=${RELEASE:-0}
+# RELEASE_PART=released takes A0, B0 and the 1.2 GHz grade alone, and RELEASE_PART=steppings C0 and C1 alone, for
+# a release split by stepping, each part from a clean clone of one commit.
+part=${RELEASE_PART:-all}
+case $part in
+    all | released | steppings) ;;
+    *) echo "RELEASE_PART is all, released or steppings, not $part"; exit 2 ;;
+esac
 export THREADS=${THREADS:-4}
 
 # The checks take their layouts, constraints and sign-off runs from the GRADE of each make below, so the roots
@@ -62,14 +69,26 @@ grade_chain() {
     else
         # One make builds every layout of A0, B0, C0 and C1 before the steppings' runs fork, since two makes
         # at once would rewrite the same stage stamps.
-        step layouts make $g route-all final-views sram-view route-top $root/fernleaf_pol/final.def b0 c0 c1
-        steppings_chain &
-        steppings=$!
+        steppings_layouts=(c0 c1)
+        [ "$part" = released ] && steppings_layouts=()
+        step layouts make $g route-all final-views sram-view route-top $root/fernleaf_pol/final.def b0 \
+            "${steppings_layouts[@]}"
+        if [ "$part" = steppings ]; then
+            steppings_chain
+            step bench-c1 make bench-c1
+            step bench-c1-bad make bench-c1-bad
+            [ "$release" = 1 ] || step handoff make handoff HANDOFF=build/handoff HANDOFF_GRADES=1100 HANDOFF_REVISIONS="c0 c1"
+            return
+        fi
+        steppings=
+        if [ "$part" = all ]; then
+            steppings_chain &
+            steppings=$!
+        fi
     fi
     step bump-sources make $g check-bump-sources
 
-    partitions_signoff "$suffix"
-    step "signoff-fernleaf_pol$suffix" signoff_level "fernleaf_pol$suffix"
+    signoff_levels "fp_policer$suffix" "fp_packer$suffix" "fernleaf_pol$suffix"
 
     # the RTL bench's reset runs and period sweep serve both grades, and run once in a release
     if [ "$release" != 1 ] || [ -z "$grade" ]; then
@@ -93,13 +112,14 @@ grade_chain() {
 
     # B0: the ECO on each routed level, its whole sign-off run at each level, and the own checks again
     if [ -z "$grade" ]; then
-        partitions_signoff _b0
-        step signoff-fernleaf_pol_b0 signoff_level fernleaf_pol_b0
+        signoff_levels fp_policer_b0 fp_packer_b0 fernleaf_pol_b0
         step b0-checks make b0-checks
         step b0-constraints-bad make check-b0-constraints-bad
-        step bench-c1 make bench-c1
-        step bench-c1-bad make bench-c1-bad
-        wait $steppings
+        if [ -n "$steppings" ]; then
+            step bench-c1 make bench-c1
+            step bench-c1-bad make bench-c1-bad
+            wait $steppings
+        fi
     fi
 
     # the hand-off views of the grade, with their own checks and faulty cases, unless a release hands off both
@@ -111,25 +131,29 @@ grade_chain() {
 # C0 and C1 on the routed B0 layouts, beside A0 and B0: the spares and C0's repair round, C0's sign-off runs and
 # own checks, then the packer's metal-only change and C1's runs
 steppings_chain() {
-    partitions_signoff _c0
-    step signoff-fernleaf_pol_c0 signoff_level fernleaf_pol_c0
-    step c0-checks make c0-checks
+    signoff_levels fp_policer_c0 fp_packer_c0 fp_packer_c1
     step spare-distance-bad make spare-distance-bad
     step c1-top make check-c1-top
     step c1-top-bad make check-c1-top-bad
-    step signoff-fp_packer_c1 signoff_level fp_packer_c1
-    step signoff-fernleaf_pol_c1 signoff_level fernleaf_pol_c1
+    signoff_levels fernleaf_pol_c0 fernleaf_pol_c1
+    step c0-checks make c0-checks
 }
 
-# both partitions' whole runs side by side, which the top's run then reads
-partitions_signoff() {
-    local suffix="$1" runs=()
-    for level in fp_policer fp_packer; do
-        step "signoff-$level$suffix" signoff_level "$level$suffix" &
-        runs+=($!)
+# whole runs of the levels given, side by side when the steppings run alone and one at a time beside the other
+# chains, where six runs at once ran out of memory
+signoff_levels() {
+    local runs=()
+    for level in "$@"; do
+        if [ "$part" = steppings ]; then
+            step "signoff-$level" signoff_level "$level" &
+            runs+=($!)
+        else
+            step "signoff-$level" signoff_level "$level"
+        fi
     done
-    wait "${runs[@]}"
+    [ ${#runs[@]} -eq 0 ] || wait "${runs[@]}"
 }
+
 
 verdicts() {
     for level in "$@"; do
@@ -147,9 +171,14 @@ release_level() {
     grep -qE '"verdict": "PASS"' "build/signoff/$level.release/report.json"
 }
 
-a0_configurations="fp_policer fp_packer fernleaf_pol fp_policer_b0 fp_packer_b0 fernleaf_pol_b0 fp_policer_c0 fp_packer_c0
-    fernleaf_pol_c0 fp_packer_c1 fernleaf_pol_c1"
+released_configurations="fp_policer fp_packer fernleaf_pol fp_policer_b0 fp_packer_b0 fernleaf_pol_b0"
+steppings_configurations="fp_policer_c0 fp_packer_c0 fernleaf_pol_c0 fp_packer_c1 fernleaf_pol_c1"
 grade_configurations="fp_policer_1200 fp_packer_1200 fernleaf_pol_1200"
+case $part in
+    all) a0_configurations="$released_configurations $steppings_configurations" ;;
+    released) a0_configurations=$released_configurations ;;
+    steppings) a0_configurations=$steppings_configurations; grade_configurations= ;;
+esac
 
 if [ "$release" != 1 ]; then
     grade_chain "$grade"
@@ -171,14 +200,20 @@ fi
 # every configuration, the tops with the small packers and then the policers, each into a folder of its own
 # beside the runs above.
 make sram-view > /dev/null
+rm -f build/signoff_chain_1200.log build/signoff_logs_1200/failed build/signoff_logs_1200/missed
 grade_chain "" > build/signoff_chain.log 2>&1 &
 first=$!
-grade_chain 1200 > build/signoff_chain_1200.log 2>&1 &
-second=$!
+second=
+if [ "$part" != steppings ]; then
+    grade_chain 1200 > build/signoff_chain_1200.log 2>&1 &
+    second=$!
+fi
 wait $first $second
 cat build/signoff_chain.log
-echo
-cat build/signoff_chain_1200.log
+if [ -n "$second" ]; then
+    echo
+    cat build/signoff_chain_1200.log
+fi
 
 logs=build/signoff_logs_release
 rm -rf "$logs"
@@ -191,13 +226,18 @@ if [ -n "$failed" ]; then
     exit 1
 fi
 echo
-step handoff make handoff
+case $part in
+    all) step handoff make handoff ;;
+    released) step handoff make handoff HANDOFF_REVISIONS="a0 b0 1200" ;;
+    steppings) step handoff make handoff HANDOFF_GRADES=1100 HANDOFF_REVISIONS="c0 c1" ;;
+esac
 
 if [ ! -s "$logs/failed" ]; then
     for group in "fernleaf_pol fernleaf_pol_b0 fernleaf_pol_1200 fp_packer fp_packer_b0 fp_packer_1200" \
-            "fernleaf_pol_c0 fernleaf_pol_c1 fp_packer_c0 fp_packer_c1 fp_policer_c0" \
+            "fernleaf_pol_c0 fernleaf_pol_c1 fp_packer_c0" "fp_packer_c1 fp_policer_c0" \
             "fp_policer fp_policer_b0 fp_policer_1200"; do
         for level in $group; do
+            [[ " $a0_configurations $grade_configurations " == *" $level "* ]] || continue
             step "release-$level" release_level "$level" &
         done
         wait
