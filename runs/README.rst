@@ -1011,11 +1011,61 @@ run gave but that no record kept.
      - 0
      - 1,201 + 56,060
      - ``81c3023``
+   * - release 1.3, part steppings, clean clone
+     - ``fp_policer_c0``
+     - sign-off and release bars, SIGNOFF PASS, record compared
+     - +50.3
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 4,632 + 2,247
+     - ``2dc8220``
+   * - release 1.3, part steppings, clean clone
+     - ``fp_packer_c0``
+     - sign-off and release bars, SIGNOFF PASS, record compared
+     - +131.5
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 1,884
+     - ``2dc8220``
+   * - release 1.3, part steppings, clean clone
+     - ``fernleaf_pol_c0``
+     - sign-off and release bars, SIGNOFF PASS, record compared
+     - +114.9
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 1,201 + 56,060
+     - ``2dc8220``
+   * - release 1.3, part steppings, clean clone
+     - ``fp_packer_c1``
+     - sign-off and release bars, SIGNOFF PASS, record compared
+     - +130.9
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 1,884
+     - ``2dc8220``
+   * - release 1.3, part steppings, clean clone
+     - ``fernleaf_pol_c1``
+     - sign-off OPEN on frozen (a tool row), release bars FAIL on it alone, record compared
+     - +114.9
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 1,201 + 56,060
+     - ``2dc8220``
 
 The records: 2026-12-25-trial.rst, 2026-12-25-partitions-routed.rst, 2026-12-25-signoff-first.rst,
 2026-12-25-signoff-pass.rst, 2026-12-25-b0-eco.rst, 2026-12-26-closure.rst, 2026-12-26-release-1.0.rst,
-2026-12-26-grade-1200.rst, 2026-12-26-release-1.1.rst, 2026-12-26-release-1.2.rst and
-2026-12-26-steppings-c0-c1.rst. The rows of sign-off runs give the sign-off command's own
+2026-12-26-grade-1200.rst, 2026-12-26-release-1.1.rst, 2026-12-26-release-1.2.rst,
+2026-12-26-steppings-c0-c1.rst and 2026-12-26-release-1.3.rst. The rows of sign-off runs give the sign-off command's own
 figures, from its own extraction, and the rows of the flow its own.
 
 The failed and open runs kept only the figures that their records quote. The sign-off command empties its report

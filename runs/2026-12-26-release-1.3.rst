@@ -1,0 +1,89 @@
+Release 1.3
+===========
+
+Release 1.3 is commit ``2dc8220``. It adds the steppings C0 and C1 to the configurations of release 1.2, and is
+split by stepping, since a first whole release ran out of memory with six sign-off runs at once and the whole
+no longer fits a session at the width that memory allows. Each part runs from a clean clone of the same
+commit, with build/ linked to an empty folder and an empty HOME, as ``make release THREADS=4
+RELEASE_PART=PART``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Configurations
+     - Run
+   * - ``steppings``
+     - ``fp_policer_c0``, ``fp_packer_c0``, ``fernleaf_pol_c0``, ``fp_packer_c1``, ``fernleaf_pol_c1``
+     - below, 4,455 s
+   * - ``released``
+     - A0, B0 and the 1.2 GHz grade, nine configurations
+     - not run yet
+
+Part ``steppings``
+------------------
+
+The part rebuilt A0, B0, C0 and C1 from the sources to GDS in one make (328 s, 4 layout threads), ran the whole
+sign-off at the C0 partitions and the C1 packer side by side and then at both tops, the spare-distance faulty
+case, the C1 top's comparison with C0 and its faulty case, every own check on C0 (``make c0-checks``), the C1
+bench and its faulty cases, the hand-off views of ``c0`` and ``c1``, and the release bars at the five
+configurations. It took 4,455 s (74 minutes 15 seconds): 39 minutes to the end of the checks, 2 minutes for the
+hand-off and 33 minutes for the release bars. The summary ended with ``release: every step passed but the
+listed misses: release-fernleaf_pol_c1``, and ``make release`` exited 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Whole run
+     - Record check
+     - Release bars
+   * - ``fp_policer_c0``
+     - SIGNOFF PASS, 30 passed
+     - pass, 16 figures
+     - SIGNOFF PASS
+   * - ``fp_packer_c0``
+     - SIGNOFF PASS, 29 passed
+     - pass, 16 figures
+     - SIGNOFF PASS
+   * - ``fernleaf_pol_c0``
+     - SIGNOFF PASS, 31 passed
+     - pass, 17 figures
+     - SIGNOFF PASS
+   * - ``fp_packer_c1``
+     - SIGNOFF PASS, 29 passed
+     - pass, 16 figures
+     - SIGNOFF PASS
+   * - ``fernleaf_pol_c1``
+     - SIGNOFF OPEN, 30 passed, frozen open
+     - pass, 17 figures
+     - SIGNOFF FAIL on frozen alone, a listed miss
+
+The record check compared every figure with the rows of the ``--record`` runs of commit ``81c3023``, and every
+figure repeated: setup at SS +50.3, +131.5 and +114.9 ps in C0 and +130.9 ps at the C1 packer, hold at FF +7.7,
++5.4 and +5.6 ps in C0 and +5.5 ps at the C1 packer, and 112.5 mW. The C1 top's frozen check stops on a start
+equal to the final layout (signoff/pending, a ``tool:`` row with its release bar), and ``make check-c1-top``
+found the two DEFs equal. The check summaries stand in runs/excerpts/release-1.3/.
+
+Own checks and faulty cases of the part: spare distance 18.75, 15.97 and 18.13 um, with one cluster taken out
+refused at every level; scan shift, the four-state reset check, utilization, SLVT and hold-cell shares, clock
+slew, flat timing and boundary skew on C0, and the workload's latency and throughput, all pass; the C1 bench
+passed 10 of 10 runs and its three faulty cases failed as they must; the hand-off's faulty constraints, netlist
+and top GDS were refused. The hand-off wrote 91 files for ``c0`` and ``c1``.
+
+The clean clone's layouts equal those of the project's own build byte for byte: C0's final DEF and GDS at every
+level, C1's packer DEF, GDS and resynthesized netlist and C1's GDS. Its A0 and B0 layouts, rebuilt with the
+new ECO stage, equal those of release 1.2's clean-clone run byte for byte (31 files: netlists, final DEF, GDS,
+SPEF and timing views of every level in both revisions). The 1.2 GHz grade was not rebuilt in this part. Its
+stages' inputs are unchanged, and the project's build of it equals release 1.2's clean-clone build.
+
+``make ci`` ran on a third clean clone beside the part, at the lowest scheduling priority, for 4,450 s: 55
+passed and 1 failed. The failure was ``bench-periods``, where five runs of the RTL testbench hit the sweep's
+600 s time-out while the part's sign-off runs held the cores (106 of 111 runs passed). That run is not a
+measure of CI, whose own time is given in the README from a run on an idle machine.
+
+Part ``released``
+-----------------
+
+Not run in this session. It repeats the release 1.2 run of A0, B0 and the 1.2 GHz grade (140 minutes there) on
+commit ``2dc8220``, whose layouts of those configurations are byte for byte those of release 1.2.

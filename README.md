@@ -47,6 +47,19 @@ self-checks of the master. No 1.1 GHz figure moved with it, coverage and mutants
 feeds the 1.2 GHz policer's memories from its clock pin, which took its memory-input hold before repair from
 -6.5 to 21.1 ps, and lays out that policer and the grade's top again.
 
+## Release 1.3
+
+Release 1.3 is commit `2dc8220`. It adds the steppings C0 (B0 with spare cells at every level) and C1 (drop over
+remark in the packer, in metal alone on C0) to the configurations of release 1.2, and is split by stepping,
+each part from a clean clone of that commit (runs/2026-12-26-release-1.3.rst). Part `steppings`
+(`make release THREADS=4 RELEASE_PART=steppings`) took 4,455 s: SIGNOFF PASS and release-bar PASS at
+`fp_policer_c0`, `fp_packer_c0`, `fernleaf_pol_c0` and `fp_packer_c1`, the record compared at all five, every own
+check and faulty case of the steppings, and the hand-off views of C0 and C1. `fernleaf_pol_c1` gave SIGNOFF OPEN
+and release-bar FAIL on the frozen check alone, a `tool:` row of signoff/pending (the top's layout equals its
+locked start, which the check refuses to compare), with `make check-c1-top` passing in its place. Part
+`released` (A0, B0 and the 1.2 GHz grade) has not been run on this commit yet, so release 1.3 is not complete.
+Its A0 and B0 layouts, rebuilt in part `steppings`, equal release 1.2's byte for byte.
+
 ## Status
 
 Both grades are signed off: the 1.1 GHz grade (A0 and B0) here and the 1.2 GHz grade below. Steppings C0 and
@@ -71,6 +84,11 @@ Open, and known weaknesses (doc/verification.rst lists them in full):
 - Mutant survivors: at the top, reading all four banks at once (no output effect); at the policer, a nonzero
   reset value of `cfg_rdata`, which reaches no port; three at the packer.
 - Memory timing and power rest on the kit's single-corner SRAM model and are estimates.
+- Steppings: the C1 top's frozen check is open as a `tool:` row (its layout equals the locked start), with
+  `make check-c1-top` in its place; release 1.3's part `released` has not been run; C0's packer keeps the
+  thinnest hold at FF (+5.4 ps, +5.5 ps in C1); spare flops are on no scan chain, so one taken into use is not
+  tested by scan; the top's spares take 4.9% of its cell area against the plan's 4%, since the west region and
+  the channels need clusters of their own.
 
 RTL freeze: the RTL (rtl/ and models/) is frozen as of commit `a284227` (Set the policer's profile table to
 8 entries), the last commit that changed it. The die outline is 634.716 x 122.040 um, a die area of
@@ -192,6 +210,8 @@ at each level, partitions first, and then the own checks of the final layouts, e
 it must refuse, for A0 and then for B0, with C0 and C1 beside them, and writes the hand-off views. `make signoff
 GRADE=1200` does the same for the 1.2 GHz grade. `make release` runs both grades side by side, hands off both,
 and then runs sign-off's release bars (`signoff run --release`) at all fourteen configurations.
+`make release RELEASE_PART=released` takes A0, B0 and the 1.2 GHz grade alone, and `RELEASE_PART=steppings`
+C0 and C1 alone, for a release split by stepping, each part from a clean clone of the same commit.
 
 The 1.2 GHz grade's sign-off configurations and design descriptions are written by scripts/grade_config.py from
 the 1.1 GHz ones, and `make check-grade-configs` holds them to it.
@@ -240,7 +260,7 @@ Flat timing and its faulty cases need each level's whole sign-off run, so only `
 | `make signoff` | every level rebuilt to GDS, the whole sign-off run at each, every own check, then the same for B0, and the hand-off views |
 | `make ... GRADE=1200` | any target above for the 1.2 GHz grade, in build/1200 (`make signoff GRADE=1200`, `make check-layout-all GRADE=1200`) |
 | `make check-grade-configs` | the 1.2 GHz grade's configurations as scripts/grade_config.py writes them |
-| `make release` | both grades' `make signoff` side by side, the hand-off of both, then the release bars at all fourteen configurations |
+| `make release` | both grades' `make signoff` side by side, the hand-off of both, then the release bars at all fourteen configurations (`RELEASE_PART=released` or `steppings` for one part) |
 | `make ci` | the test command above |
 
 build/ should be a link to a folder outside the repository, so that a clean checkout starts empty. The tools
