@@ -87,6 +87,9 @@ stage's report before and after the flop and its routes:
      - 53.1 -> 55.2
      - 15.4 -> 14.9
 
+Every joined net, with its flop, is listed in the spare stage's reports, whose copies stand in
+runs/excerpts/steppings/ beside the repair round's reports, the spare distances and the C1 mapping's report.
+
 Repair round
 ------------
 
@@ -155,6 +158,10 @@ C0 sign-off
      - +5.6 ps
      - 551 added (540, 11), 201 nets rerouted
      - VDD 2.264%, 112.50 mW
+
+The repair round's buffers, named ``c0_*``, need no exception in the freeze, because the logic freeze allows
+buffers. A first run that also excepted ``c0_*`` failed its frozen check at the packer, since an exception that
+matches no change fails.
 
 Every own check of the 1.1 GHz grade passed on C0 (``make c0-checks``): utilization at placement 53.2% and
 57.9% (routed 55.6% and 63.2%), SLVT 5.7%, 0.4% and 7.6% (chip 5.5%), hold cells 2.6%, 3.5% and 5.6% of cell
