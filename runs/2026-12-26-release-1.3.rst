@@ -80,7 +80,8 @@ stages' inputs are unchanged, and the project's build of it equals release 1.2's
 ``make ci`` ran on a third clean clone beside the part, at the lowest scheduling priority, for 4,450 s: 55
 passed and 1 failed. The failure was ``bench-periods``, where five runs of the RTL testbench hit the sweep's
 600 s time-out while the part's sign-off runs held the cores (106 of 111 runs passed). That run is not a
-measure of CI, whose own time is given in the README from a run on an idle machine.
+measure of CI. On a fourth clean clone of the same commit, with an empty HOME and the machine otherwise idle,
+``.ci/run`` passed 56 of 56 steps in 1,468 s.
 
 Part ``released``
 -----------------

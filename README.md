@@ -228,7 +228,9 @@ the RTL testbench at `clk` periods of 0.800, 0.833, 0.909 and 0.950 ns at three 
 the testbench's APB sequencing. For C0 and C1 it checks the configurations against their generator, builds
 both steppings on the routed B0 levels, runs the spare distance and its faulty case, the C0 and C1 freezes with
 C1's equivalence, the C1 top's comparison with C0's and its faulty case, and the C1 bench with its faulty cases.
-Flat timing and its faulty cases need each level's whole sign-off run, so only `make signoff` runs them.
+Flat timing and its faulty cases need each level's whole sign-off run, so only `make signoff` runs them. On a
+clean clone of the release commit `2dc8220` with an empty HOME, on an idle machine, `.ci/run` passed 56 of 56
+steps in 1,468 s, the mutant check running beside the other steps.
 
 | Command | Result |
 |---|---|
