@@ -71,7 +71,7 @@ passes. The runs of commit `28a184d`, recorded in runs/signoff.csv by commit `31
 below (runs/2026-12-26-closure.rst), and the release runs of commits `3154924` and `3d32ddf` repeated every one
 of them. Whole `--record` runs of all six 1.1 GHz configurations with the corrected testbench (commits
 `cdd51ca` to `4cf6983`, the same layouts) gave SIGNOFF PASS again and moved no figure, coverage and mutants
-included. No row of signoff/pending names a 1.1 GHz configuration.
+included. No row of signoff/pending names an A0 or B0 configuration.
 
 Open, and known weaknesses (doc/verification.rst lists them in full):
 
