@@ -545,6 +545,28 @@ level's C0 layout lists every cluster's centre. The spare flops' clock pins sit 
 spare stage's report, and their data, scan input and enable are tied low. They are on no scan chain, so a
 flop taken into use is not tested by scan. In C1, 16 of the packer's spares in clusters 1, 2 and 3 are in use.
 
+The pictures below show the clusters of each level: standard cells light grey, SRAMs and partitions dark grey,
+spare gates red, spare flops blue, and a red frame round each cluster. In the packer's C1 picture, the 16 spares
+in use are green. ``make spare-maps`` draws them from each level's final DEF, the project's build of C0 and C1,
+which equals the release 1.3 clean-clone layouts byte for byte (run record *Release 1.3*).
+
+.. figure:: images/fp_policer_spares_c0.png
+
+   Spare clusters of ``fp_policer`` in C0 (22 clusters, 812 spares, 20 flops).
+
+.. figure:: images/fp_packer_spares_c0.png
+
+   Spare clusters of ``fp_packer`` in C0 (6 clusters, 325 spares, 1 flop).
+
+.. figure:: images/fp_packer_spares_c1.png
+
+   ``fp_packer`` in C1: the 16 spares in use, in clusters 1, 2 and 3.
+
+.. figure:: images/fernleaf_pol_spares_c0.png
+
+   Spare clusters of ``fernleaf_pol`` in C0, in the bands, the west region and the channels (58 clusters, 540
+   spares, 18 flops).
+
 A later metal-only change follows C1. Its RTL change is a patch in eco/ applied to a copy that only the new
 stepping's design descriptions name, so the released netlists stay as they are. The change is written as a
 list of new gates, each with its spare kind, the flop whose data input it drives and its inputs, which name the

@@ -206,6 +206,18 @@ spare-distance-all:
 	done; \
 	exit $$status
 
+# pictures of the spare clusters of each C0 level and of the spares that C1 takes into use in the packer
+.PHONY: spare-maps
+SPARE_MAP_LEFS := $(SPARE_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+spare-maps:
+	@for level in $(LEVELS); do \
+	    width=1200; [ $$level = fernleaf_pol ] && width=2400; \
+	    $(PYTHON_EXE) scripts/spare_map.py build/c0/$$level/final.def $(SPARE_MAP_LEFS) \
+	        $(wildcard build/c0/fernleaf_pol/blocks/*.lef) --width $$width --out doc/images/$${level}_spares_c0.png || exit 1; \
+	done
+	@$(PYTHON_EXE) scripts/spare_map.py build/c1/fp_packer/final.def $(SPARE_MAP_LEFS) \
+	    --used build/c1/fp_packer/reports/spare_eco.rpt --out doc/images/fp_packer_spares_c1.png
+
 # The cluster taken out is the one whose cells would lie farthest from the next cluster without it.
 spare-distance-bad:
 	@mkdir -p $(SPARE_ROOT)/faults

@@ -258,6 +258,8 @@ clean clone rebuilds all of them from the sources (run record *Release 1.3*).
 Not run
 -------
 
-The spare pictures show the spares as ordinary cells, since the layout viewer highlights only in its window.
+The layout pictures show the spares as ordinary cells, since the layout viewer highlights only in its window;
+``make spare-maps`` (added after this record) draws each level's clusters apart from the same final DEFs
+(Fernleaf-POL integration notes, Spares and steppings C0 and C1).
 The C1 levels have no own layout checks of their own beyond sign-off and the mapping's acceptance, because C1
 changes no cell. The packer's hold at FF stays the thinnest figure (+5.4 ps in C0, +5.5 ps in C1).
