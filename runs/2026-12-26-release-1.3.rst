@@ -18,7 +18,7 @@ RELEASE_PART=PART``:
      - below, 4,455 s
    * - ``released``
      - A0, B0 and the 1.2 GHz grade, nine configurations
-     - not run yet
+     - below, 11,929 s
 
 Part ``steppings``
 ------------------
@@ -86,5 +86,81 @@ measure of CI. On a fourth clean clone of the same commit, with an empty HOME an
 Part ``released``
 -----------------
 
-Not run in this session. It repeats the release 1.2 run of A0, B0 and the 1.2 GHz grade (140 minutes there) on
-commit ``2dc8220``, whose layouts of those configurations are byte for byte those of release 1.2.
+The part ran on 2026-12-27 from a clean clone of ``2dc8220`` (build/ linked to an empty folder, an empty HOME,
+4 threads), with nothing else heavy on the machine. A first start of it was stopped after 30 minutes and its
+folder emptied, since two ``make release`` processes had been started in the same clone; the run below started
+again from the empty folder. It rebuilt the layouts of A0, B0 and the 1.2 GHz grade in one make each (260 s and
+207 s), ran the whole sign-off at all nine configurations with the record compared, every own check and faulty
+case of both grades, the RTL testbench's reset runs, period sweep (348 s) and APB faulty copies, the B0 checks,
+the hand-off of ``a0``, ``b0`` and ``1200`` (425 s, 173 files with their own checks and faulty cases), and then
+the release bars at the nine configurations. It took 11,929 s
+(3 hours 18 minutes 49 seconds): 97 minutes to the end of the 1.1 GHz chain (the 1.2 GHz chain beside it
+ended after 57), 7 minutes for the hand-off, 65 minutes for the release bars of the packers and tops side by
+side, and 30 minutes for the policers' bars after them. The
+summary ended with ``release: every step passed``, and ``make release`` exited 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Whole run
+     - Record check
+     - Release bars
+   * - ``fp_policer``
+     - SIGNOFF PASS, 29 passed
+     - pass, 16 figures
+     - SIGNOFF PASS
+   * - ``fp_packer``
+     - SIGNOFF PASS, 28 passed
+     - pass, 16 figures
+     - SIGNOFF PASS
+   * - ``fernleaf_pol``
+     - SIGNOFF PASS, 30 passed
+     - pass, 17 figures
+     - SIGNOFF PASS
+   * - ``fp_policer_b0``
+     - SIGNOFF PASS, 30 passed
+     - pass, 17 figures
+     - SIGNOFF PASS
+   * - ``fp_packer_b0``
+     - SIGNOFF PASS, 29 passed
+     - pass, 17 figures
+     - SIGNOFF PASS
+   * - ``fernleaf_pol_b0``
+     - SIGNOFF PASS, 31 passed
+     - pass, 18 figures
+     - SIGNOFF PASS
+   * - ``fp_policer_1200``
+     - SIGNOFF PASS, 29 passed
+     - pass, 16 figures
+     - SIGNOFF PASS
+   * - ``fp_packer_1200``
+     - SIGNOFF PASS, 28 passed
+     - pass, 16 figures
+     - SIGNOFF PASS
+   * - ``fernleaf_pol_1200``
+     - SIGNOFF PASS, 30 passed
+     - pass, 17 figures
+     - SIGNOFF PASS
+
+Every figure repeated release 1.2's: setup at SS +50.5, +127.8 and +115.2 ps in A0 and +43.7, +89.6 and +75.7
+ps in the 1.2 GHz grade, hold at FF +4.1, +6.9 and +3.9 ps in A0, +6.7, +4.4 and +7.5 ps in B0 and +5.9, +5.3
+and +8.1 ps in the 1.2 GHz grade, top drop 2.259%, 2.261% and 2.457%, and 112.2, 112.3 and 122.6 mW. The
+1.2 GHz grade's boundary skew stays at 30.3 ps, over the 30 ps margin and within the 40 ps limit, its
+project row in signoff/pending. The check summaries stand in runs/excerpts/release-1.3-released/.
+
+The part's layouts equal the project's own build byte for byte: the final DEF, GDS and SPEF, the timing views
+at SS and FF of the partitions and the synthesized netlists of A0 and the 1.2 GHz grade, 45 files, compared with
+``cmp``. Its A0 and B0 files also equal those of part ``steppings``' clean clone (29 files), whose A0 and B0
+equal release 1.2's clean-clone build (part ``steppings`` above), and the project's build of the 1.2 GHz grade
+equals release 1.2's.
+
+Release 1.3 as a whole
+----------------------
+
+Across both parts, 13 of the 14 configurations gave SIGNOFF PASS and release-bar PASS with the record compared.
+``fernleaf_pol_c1`` gave SIGNOFF OPEN and release-bar FAIL on its frozen check alone, which stops on a start
+equal to the final layout; the item stands in signoff/pending as a ``tool:`` row, and ``make check-c1-top``
+stands in for it. The check was tried again on 2026-12-27 with the same sign-off command (1.6d), by
+``signoff run signoff/fernleaf_pol_c1.toml --only frozen`` on the project's build, and stopped with the same
+message.

@@ -50,15 +50,17 @@ feeds the 1.2 GHz policer's memories from its clock pin, which took its memory-i
 ## Release 1.3
 
 Release 1.3 is commit `2dc8220`. It adds the steppings C0 (B0 with spare cells at every level) and C1 (drop over
-remark in the packer, in metal alone on C0) to the configurations of release 1.2, and is split by stepping,
-each part from a clean clone of that commit (runs/2026-12-26-release-1.3.rst). Part `steppings`
-(`make release THREADS=4 RELEASE_PART=steppings`) took 4,455 s: SIGNOFF PASS and release-bar PASS at
-`fp_policer_c0`, `fp_packer_c0`, `fernleaf_pol_c0` and `fp_packer_c1`, the record compared at all five, every own
-check and faulty case of the steppings, and the hand-off views of C0 and C1. `fernleaf_pol_c1` gave SIGNOFF OPEN
-and release-bar FAIL on the frozen check alone, a `tool:` row of signoff/pending (the top's layout equals its
-locked start, which the check refuses to compare), with `make check-c1-top` passing in its place. Part
-`released` (A0, B0 and the 1.2 GHz grade) has not been run on this commit yet, so release 1.3 is not complete.
-Its A0 and B0 layouts, rebuilt in part `steppings`, equal release 1.2's byte for byte.
+remark in the packer, in metal alone on C0) to the configurations of release 1.2, whose RTL, layouts and
+figures it keeps. It was split by stepping, each part a `make release THREADS=4 RELEASE_PART=PART` on its own
+clean clone of that commit with an empty HOME (runs/2026-12-26-release-1.3.rst). Part `steppings` took 4,455 s
+and part `released` (A0, B0 and the 1.2 GHz grade) 11,929 s. 13 of the 14 configurations gave SIGNOFF PASS in
+the whole sign-off run and release-bar PASS, with the record compared: `fp_policer`, `fp_packer`,
+`fernleaf_pol`, their B0 and 1.2 GHz configurations, `fp_policer_c0`, `fp_packer_c0`, `fernleaf_pol_c0` and
+`fp_packer_c1`. Every own check and faulty case of both parts passed, and the hand-off views of `a0`, `b0`,
+`1200`, `c0` and `c1` were written. `fernleaf_pol_c1` is open: SIGNOFF OPEN and release-bar FAIL on the
+frozen check alone, a `tool:` row of signoff/pending (the C1 top's layout equals its locked start, which the
+check refuses to compare; tried again with the same result), with `make check-c1-top` passing in its place.
+The layouts of A0, B0 and the 1.2 GHz grade equal release 1.2's byte for byte.
 
 ## Status
 
@@ -68,8 +70,8 @@ layout equal to its start (Steppings C0 and C1 below). Closed for the
 1.1 GHz grade: every level of both revisions gives SIGNOFF PASS in a whole sign-off run in both modes, `func` and
 `shift`, at SS, TT and FF, with the outline at RTL freeze as a goal, and every own check and faulty case
 passes. The runs of commit `28a184d`, recorded in runs/signoff.csv by commit `3154924`, give the figures
-below (runs/2026-12-26-closure.rst), and the release runs of commits `3154924` and `3d32ddf` repeated every one
-of them. Whole `--record` runs of all six 1.1 GHz configurations with the corrected testbench (commits
+below (runs/2026-12-26-closure.rst), and the release runs of commits `3154924`, `3d32ddf`, `c331bd6` and
+`2dc8220` (release 1.3, part `released`) repeated every one of them. Whole `--record` runs of all six 1.1 GHz configurations with the corrected testbench (commits
 `cdd51ca` to `4cf6983`, the same layouts) gave SIGNOFF PASS again and moved no figure, coverage and mutants
 included. No row of signoff/pending names an A0 or B0 configuration.
 
@@ -85,8 +87,8 @@ Open, and known weaknesses (doc/verification.rst lists them in full):
   reset value of `cfg_rdata`, which reaches no port; three at the packer.
 - Memory timing and power rest on the kit's single-corner SRAM model and are estimates.
 - Steppings: the C1 top's frozen check is open as a `tool:` row (its layout equals the locked start), with
-  `make check-c1-top` in its place; release 1.3's part `released` has not been run; C0's packer keeps the
-  thinnest hold at FF (+5.4 ps, +5.5 ps in C1); spare flops are on no scan chain, so one taken into use is not
+  `make check-c1-top` in its place, so release 1.3 is signed off at 13 of its 14 configurations; C0's packer
+  keeps the thinnest hold at FF (+5.4 ps, +5.5 ps in C1); spare flops are on no scan chain, so one taken into use is not
   tested by scan; the top's spares take 4.9% of its cell area against the plan's 4%, since the west region and
   the channels need clusters of their own.
 
