@@ -461,7 +461,11 @@ Views and revisions
 the routed database, GDS (the top's with the partitions' layouts inside), DEF, abstract LEF, parasitics, a
 netlist without fill, tap and decap cells, Liberty at SS, TT and FF, and stand-alone constraints of the ``func``
 and ``shift`` modes at SS, TT and FF. A README and a manifest of sizes and checksums are written with them. One
-extraction serves every corner, since the kit has one set of extraction rules. Each B0 folder also holds the ECO's
+extraction serves every corner, since the kit has one set of extraction rules. Each Liberty view is written in a session that loads its
+corner alone, from constraints without a driving cell on the clock port, since with several corners loaded the
+fast view would take the slow corner's clock-to-output and hide hold misses at the top. In the policer's A0
+views of release 1.3 (part ``released``), the first entry of each clock-to-output table reads 302 to 429 ps at
+SS and 160 to 219 ps at FF, over 84 arcs. Each B0 folder also holds the ECO's
 scripts, constraints and input checksums. A0 is the routed database of each level. B0 is an ECO on it for the late
 change of the Fernleaf-POL specification, section Late change, which adds hold buffers with every A0 cell, pin and
 clock tree locked. The two revisions share their abstracts (the LEF files are identical) and pin positions.
