@@ -232,7 +232,8 @@ both steppings on the routed B0 levels, runs the spare distance and its faulty c
 C1's equivalence, the C1 top's comparison with C0's and its faulty case, and the C1 bench with its faulty cases.
 Flat timing and its faulty cases need each level's whole sign-off run, so only `make signoff` runs them. On a
 clean clone of the release commit `2dc8220` with an empty HOME, on an idle machine, `.ci/run` passed 56 of 56
-steps in 1,468 s, the mutant check running beside the other steps.
+steps in 1,468 s, the mutant check running beside the other steps. On a clean clone of `da27bce` (release 1.3
+completed in the records), likewise, it passed 56 of 56 in 1,726 s.
 
 | Command | Result |
 |---|---|
