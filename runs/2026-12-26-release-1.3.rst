@@ -164,3 +164,6 @@ equal to the final layout; the item stands in signoff/pending as a ``tool:`` row
 stands in for it. The check was tried again on 2026-12-27 with the same sign-off command (1.6d), by
 ``signoff run signoff/fernleaf_pol_c1.toml --only frozen`` on the project's build, and stopped with the same
 message.
+
+After part ``released``, ``.ci/run`` on a clean clone of ``da27bce`` (the release commit's sources with these
+records), with an empty HOME and the machine otherwise idle, passed 56 of 56 steps in 1,726 s.
