@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
-"""Sign-off configurations of steppings C0 and C1, written from those of B0.
+"""Sign-off configurations of steppings C0 and C1, written from those of B0, and of derivative R2, written from C1's.
 
 usage: stepping_config.py write | check [FOLDER]
 
 C0 is B0 with spare clusters and one repair round, and C1 a metal-only change of the packer on C0. Their files
 differ from B0's only in the locked limits, which hold B0's hold uncertainty and transition themselves, the
 layouts and sign-off runs that they name, the freeze and, for C1, the design description and the resynthesized
-netlist. 'write' writes signoff/LEVEL_c0.toml and signoff/LEVEL_c1.toml; 'check' writes nothing and fails if one
-differs from what 'write' would give, reading the files under FOLDER (default: the project's root).
+netlist. R2 is C1's top in the two-row outline, implemented again around C1's partitions: its file is C1's with
+its own limits, design description and layout, no freeze, and the bump feed points of its own grid, which
+scripts/bump_sources.py writes and which are kept as they stand in the file. 'write' writes signoff/LEVEL_c0.toml,
+signoff/LEVEL_c1.toml and signoff/fernleaf_pol_r2.toml; 'check' writes nothing and fails if one differs from what
+'write' would give, reading the files under FOLDER (default: the project's root).
 """
 import os
 import re
@@ -87,6 +90,34 @@ def config_text(level, stepping):
     return HEADER[stepping].format(level=level) + text
 
 
+R2_HEADER = ("# Derivative R2, written by scripts/stepping_config.py from the C1 configuration, itself written from\n"
+             "# signoff/fernleaf_pol_b0.toml: edit that file or the script, and run it again. R2 is C1's top implemented\n"
+             "# again in the two-row outline around C1's partitions, whose entries below are C1's.\n")
+BUMPS_BEGIN = "# bump feed points, written by scripts/bump_sources.py from the top's final DEF"
+BUMPS_END = "# end of bump feed points"
+
+
+def r2_text(folder):
+    text = config_text("fernleaf_pol", "c1")
+    text = text[text.index("include = "):]
+    text = text.replace('include = "signoff/fernleaf_pol_c1.limits.toml"', 'include = "signoff/fernleaf_pol_r2.limits.toml"')
+    text = text.replace('design = "designs/fernleaf_pol_c1.json"', 'design = "designs/fernleaf_pol_r2.json"')
+    for view in ("def", "gds"):
+        text = text.replace('%s = "build/c1/fernleaf_pol/final.%s"' % (view, view), '%s = "build/r2/fernleaf_pol/final.%s"' % (view, view))
+
+    # R2's own grid and bumps: the block as bump_sources.py last wrote it, or none yet
+    start = text.index("# bump feed points, as in the A0 configuration")
+    end = text.index(BUMPS_END, start) + len(BUMPS_END) + 1
+    block = BUMPS_BEGIN + "\n[power]\n" + BUMPS_END + "\n"
+    target = os.path.join(folder, "signoff/fernleaf_pol_r2.toml")
+    if os.path.exists(target):
+        found = re.search(re.escape(BUMPS_BEGIN) + r".*?" + re.escape(BUMPS_END) + r"\n", open(target).read(), re.S)
+        if found:
+            block = found.group(0)
+    text = text[:start] + block + text[end:]
+    return R2_HEADER + text
+
+
 def main():
     if len(sys.argv) < 2 or sys.argv[1] not in ("write", "check"):
         print(__doc__)
@@ -105,11 +136,21 @@ def main():
                 target = os.path.join(folder, path)
                 if not os.path.exists(target) or open(target).read() != text:
                     differ.append(path)
+    path = "signoff/fernleaf_pol_r2.toml"
+    text = r2_text(folder)
+    if sys.argv[1] == "write":
+        with open(path, "w") as handle:
+            handle.write(text)
+        print("wrote", path)
+    else:
+        target = os.path.join(folder, path)
+        if not os.path.exists(target) or open(target).read() != text:
+            differ.append(path)
     if differ:
         print("FAIL stepping configurations: %s differ from scripts/stepping_config.py" % " ".join(differ))
         return 1
     if sys.argv[1] == "check":
-        print("stepping configurations: %d files as written" % sum(len(v) for v in STEPPINGS.values()))
+        print("stepping configurations: %d files as written" % (sum(len(v) for v in STEPPINGS.values()) + 1))
     return 0
 
 

@@ -173,3 +173,9 @@ set pin_column_blockage_layer ""
 # fill and stream out
 set filler_masters {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set abstract_masters {}
+
+# The outline, the strip unless OUTLINE names a derivative (r2, the two-row outline), whose settings
+# (flow/settings/fernleaf_pol_OUTLINE.tcl) are read last and set what differs from the strip.
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
+    source flow/settings/fernleaf_pol_$::env(OUTLINE).tcl
+}
