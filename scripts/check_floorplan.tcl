@@ -47,11 +47,11 @@ foreach file [concat $settings_files [list $limits_file $def_file]] {
     }
 }
 # The top's settings take the partitions' views from BLOCK_BUILD and their routed abstracts from the level's
-# folder, those of the grade unless BLOCK_BUILD names others.
+# folder (BUILD), both the grade's unless the environment names others.
 if {![info exists ::env(BLOCK_BUILD)]} {
     set ::env(BLOCK_BUILD) $grade_root
 }
-set build $grade_root/$level
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "$grade_root/$level"}]
 source_settings $level
 
 # layout views: size, class and pin directions of every master, pin and blockage layers of blocks
@@ -338,12 +338,70 @@ foreach region $channel_blockages {
     check channel_blockage [expr {$wanted in $blockages}] "soft blockage over the pin channel [lmap value $region {format %.3f $value}]"
 }
 
-# channels and bands of a level with partitions
+# channels, bands and aspect of a level with partitions
+# Two partitions whose spans overlap in y face each other across an x gap, and two whose spans overlap in x across
+# a y gap, unless other partitions stand in the gap over the whole overlap. Overlapping partitions give a
+# negative x gap.
+proc covered {low high spans} {
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span from to
+        if {$from > $low} {
+            break
+        }
+        set low [expr {max($low, $to)}]
+    }
+    expr {$low >= $high}
+}
+proc facing_gaps {boxes} {
+    set gaps {}
+    foreach {axis near far low high} {x 1 3 2 4 y 2 4 1 3} {
+        set sorted [lsort -integer -index $near [lsort -integer -index $low $boxes]]
+        set count [llength $sorted]
+        for {set i 0} {$i < $count} {incr i} {
+            set first [lindex $sorted $i]
+            for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+                set second [lindex $sorted $j]
+                set from [lindex $first $far]
+                set to [lindex $second $near]
+                set overlap_low [expr {max([lindex $first $low], [lindex $second $low])}]
+                set overlap_high [expr {min([lindex $first $high], [lindex $second $high])}]
+                if {$overlap_low >= $overlap_high || ($axis eq "y" && $to < $from)} {
+                    continue
+                }
+                set spans {}
+                foreach other $sorted {
+                    if {$other ne $first && $other ne $second && [lindex $other $near] < $to && [lindex $other $far] > $from} {
+                        lappend spans [list [lindex $other $low] [lindex $other $high]]
+                    }
+                }
+                if {$to > $from && [covered $overlap_low $overlap_high $spans]} {
+                    continue
+                }
+                lappend gaps [list $axis [lindex $first 0] [lindex $second 0] [expr {$to - $from}]]
+            }
+        }
+    }
+    return $gaps
+}
 if {[info exists block_sizes]} {
-    set partitions [lsort -integer -index 1 $boxes]
-    foreach left [lrange $partitions 0 end-1] right [lrange $partitions 1 end] {
-        set gap [expr {([lindex $right 1] - [lindex $left 3]) / double($dbu)}]
-        check channel [expr {$gap >= 9.0 && $gap <= 12.0}] "[lindex $left 0] to [lindex $right 0]: $gap um"
+    set partitions [lmap box $boxes {lrange $box 0 4}]
+    if {![llength $partitions]} {
+        check channel 0 "no partition of [join [dict keys $block_sizes] {, }] is placed"
+    }
+    set facing {}
+    foreach entry [facing_gaps $partitions] {
+        lassign $entry axis first second width
+        set gap [expr {$width / double($dbu)}]
+        check channel [expr {$gap >= 9.0 && $gap <= 12.0}] "$first [expr {$axis eq "x" ? "to" : "below"}] $second: $gap um"
+        dict set facing $first 1
+        dict set facing $second 1
+    }
+    if {[llength $partitions] > 1} {
+        foreach box $partitions {
+            if {![dict exists $facing [lindex $box 0]]} {
+                check channel 0 "[lindex $box 0] faces no other partition"
+            }
+        }
     }
     set south 1e18
     set north 1e18
@@ -352,6 +410,26 @@ if {[info exists block_sizes]} {
         set north [expr {min($north, ([lindex $die 3] - [lindex $box 4]) / double($dbu))}]
     }
     check bands [expr {$south <= 12.0 && $north <= 12.0}] "south band $south um, north band $north um"
+
+    if {[llength $die] != 4 || [lindex $die 3] <= [lindex $die 1]} {
+        check aspect 0 "the design has no die area"
+    } else {
+        set outline_width [expr {([lindex $die 2] - [lindex $die 0]) / double($dbu)}]
+        set outline_height [expr {([lindex $die 3] - [lindex $die 1]) / double($dbu)}]
+        set aspect [expr {$outline_width / $outline_height}]
+        set outline [format "%.3f x %.3f um, %.2f:1" $outline_width $outline_height $aspect]
+        set band_ok [expr {[info exists aspect_band] && [llength $aspect_band] == 2}]
+        if {$band_ok} {
+            lassign $aspect_band aspect_low aspect_high
+            set band_ok [expr {[string is double -strict $aspect_low] && [string is double -strict $aspect_high] \
+                && $aspect_low < $aspect_high}]
+        }
+        if {!$band_ok} {
+            check aspect 0 "$outline, and the settings of $level give no aspect band (aspect_band)"
+        } else {
+            check aspect [expr {$aspect >= $aspect_low && $aspect <= $aspect_high}] "$outline, within $aspect_low to $aspect_high"
+        }
+    }
 }
 
 # pins on their planned edge and within their group's span

@@ -58,7 +58,6 @@ proc percent {part whole} {
 set utilization_tolerance 1.0
 set channel_limit 12.0
 set band_limit 12.0
-set aspect_band {4.5 5.5}
 set middle_reach 5.0
 set edge_tolerance 0.5
 set slvt_limit 25.0
@@ -365,33 +364,99 @@ if {[info exists placement_fault]} {
 }
 
 # channels between partitions and bands above and below them
-if {[llength $partitions]} {
-    set boxes [lsort -integer -index 1 [lmap inst $partitions {
-        set box [$inst getBBox]
-        list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }]]
-    set widths {}
-    set narrowest_ok 1
-    foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
-        set gap [microns [expr {[lindex $right 1] - [lindex $left 3]}]]
-        lappend widths [format "%s-%s %.3f" [lindex $left 0] [lindex $right 0] $gap]
-        if {$gap <= 0 || $gap > $channel_limit} {
-            set narrowest_ok 0
+# Two partitions whose spans overlap in y face each other across an x gap, and two whose spans overlap in x across
+# a y gap, unless other partitions stand in the gap over the whole overlap. Overlapping partitions give a
+# negative x gap.
+proc covered {low high spans} {
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span from to
+        if {$from > $low} {
+            break
+        }
+        set low [expr {max($low, $to)}]
+    }
+    expr {$low >= $high}
+}
+proc facing_gaps {boxes} {
+    set gaps {}
+    foreach {axis near far low high} {x 1 3 2 4 y 2 4 1 3} {
+        set sorted [lsort -integer -index $near [lsort -integer -index $low $boxes]]
+        set count [llength $sorted]
+        for {set i 0} {$i < $count} {incr i} {
+            set first [lindex $sorted $i]
+            for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+                set second [lindex $sorted $j]
+                set from [lindex $first $far]
+                set to [lindex $second $near]
+                set overlap_low [expr {max([lindex $first $low], [lindex $second $low])}]
+                set overlap_high [expr {min([lindex $first $high], [lindex $second $high])}]
+                if {$overlap_low >= $overlap_high || ($axis eq "y" && $to < $from)} {
+                    continue
+                }
+                set spans {}
+                foreach other $sorted {
+                    if {$other ne $first && $other ne $second && [lindex $other $near] < $to && [lindex $other $far] > $from} {
+                        lappend spans [list [lindex $other $low] [lindex $other $high]]
+                    }
+                }
+                if {$to > $from && [covered $overlap_low $overlap_high $spans]} {
+                    continue
+                }
+                lappend gaps [list $axis [lindex $first 0] [lindex $second 0] [expr {$to - $from}]]
+            }
         }
     }
-    check channels $narrowest_ok "[join $widths {, }] um, at most $channel_limit"
+    return $gaps
+}
+if {[dict size $block_sizes] && ![llength $partitions]} {
+    check channels 0 "no partition of [join [dict keys $block_sizes] {, }] is placed"
+}
+if {[llength $partitions]} {
+    set boxes [lmap inst $partitions {
+        set box [$inst getBBox]
+        list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    set widths {}
+    set channels_ok 1
+    set facing {}
+    foreach gap [facing_gaps $boxes] {
+        lassign $gap axis first second width
+        set width [microns $width]
+        lappend widths [format [expr {$axis eq "x" ? "%s-%s %.3f" : "%s below %s %.3f"}] $first $second $width]
+        if {$width <= 0 || $width > $channel_limit} {
+            set channels_ok 0
+        }
+        dict set facing $first 1
+        dict set facing $second 1
+    }
+    set alone [lmap box $boxes {expr {[dict exists $facing [lindex $box 0]] ? [continue] : [lindex $box 0]}}]
+    set detail "[join $widths {, }] um, at most $channel_limit"
+    if {[llength $boxes] > 1 && [llength $alone]} {
+        set channels_ok 0
+        append detail ", [join $alone {, }] facing no other partition"
+    }
+    check channels $channels_ok $detail
     set south [tcl::mathfunc::min {*}[lmap box $boxes {microns [expr {[lindex $box 2] - $die_y1}]}]]
     set north [tcl::mathfunc::min {*}[lmap box $boxes {microns [expr {$die_y2 - [lindex $box 4]}]}]]
     check bands [expr {$south <= $band_limit && $north <= $band_limit}] \
         [format "south %.3f um, north %.3f um, at most %s" $south $north $band_limit]
 }
 
-# outline of the top
+# outline of the top, against the aspect band of the level's settings
 if {[llength $partitions]} {
     set aspect [expr {$die_width / $die_height}]
-    lassign $aspect_band aspect_low aspect_high
-    check aspect [expr {$aspect >= $aspect_low && $aspect <= $aspect_high}] \
-        [format "%.3f x %.3f um, %.2f:1, within %s to %s" $die_width $die_height $aspect $aspect_low $aspect_high]
+    set outline [format "%.3f x %.3f um, %.2f:1" $die_width $die_height $aspect]
+    set band_ok [expr {[info exists aspect_band] && [llength $aspect_band] == 2}]
+    if {$band_ok} {
+        lassign $aspect_band aspect_low aspect_high
+        set band_ok [expr {[string is double -strict $aspect_low] && [string is double -strict $aspect_high] \
+            && $aspect_low < $aspect_high}]
+    }
+    if {!$band_ok} {
+        check aspect 0 "$outline, and the settings of $level give no aspect band (aspect_band)"
+    } else {
+        check aspect [expr {$aspect >= $aspect_low && $aspect <= $aspect_high}] "$outline, within $aspect_low to $aspect_high"
+    }
 }
 
 # die edges that each signal pin touches

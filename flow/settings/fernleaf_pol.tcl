@@ -35,6 +35,8 @@ set core_rows [expr {int(round(([lindex $policer_size 1] + $south_band + $north_
 set core_area [list 1.08 1.08 [expr {1.08 + $core_sites * 0.054}] [expr {1.08 + $core_rows * 0.27}]]
 set die_area [list 0 0 [expr {[lindex $core_area 2] + 1.08}] [expr {[lindex $core_area 3] + 1.08}]]
 set die_width [lindex $die_area 2]
+# aspect band of the strip, held by the floorplan and layout checks
+set aspect_band {4.5 5.5}
 set utilization_target {}
 set channel_blockages {}
 

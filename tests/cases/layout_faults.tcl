@@ -21,6 +21,13 @@ proc logic_cells {} {
 proc area {inst} {
     expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}
 }
+proc move_inst {inst dx dy} {
+    lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    $inst setPlacementStatus $status
+}
 proc move_pin {name layer x y} {
     set bterm [[ord::get_db_block] findBTerm $name]
     foreach bpin [$bterm getBPins] {
@@ -116,12 +123,31 @@ foreach fault $::env(FAULT) {
         }
         channel {
             # policer 1 moved 3 um west, which widens its channel to policer 2
-            set inst [$block findInst u_pol1]
-            lassign [$inst getLocation] x y
-            set status [$inst getPlacementStatus]
-            $inst setPlacementStatus PLACED
-            $inst setLocation [expr {$x - 3 * $dbu}] $y
-            $inst setPlacementStatus $status
+            move_inst [$block findInst u_pol1] [expr {-3 * $dbu}] 0
+        }
+        spine {
+            # every partition that stands above another moved one step of the 2.16 um corner grid north, which
+            # widens the spine of the two-row outline from 10.8 um to 12.96 um
+            set partitions [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+            set north_row {}
+            foreach inst $partitions {
+                set box [$inst getBBox]
+                foreach other $partitions {
+                    set below [$other getBBox]
+                    if {$other ne $inst && [$below yMax] <= [$box yMin] && [$below xMin] < [$box xMax] && [$box xMin] < [$below xMax]} {
+                        lappend north_row $inst
+                        break
+                    }
+                }
+            }
+            if {![llength $north_row]} {
+                puts stderr "spine: no partition stands above another"
+                exit 2
+            }
+            foreach inst $north_row {
+                move_inst $inst 0 [expr {round(2.16 * $dbu)}]
+                puts "[$inst getName] moved to [expr {[[$inst getBBox] yMin] / double($dbu)}] um"
+            }
         }
         aspect {
             # the die made 40 um taller
