@@ -443,7 +443,7 @@ c1: $(C1)/fp_packer/1_synth.v $(foreach level,fp_packer fernleaf_pol,$(C1)/$(lev
 
 # hand-off views of each grade, revision and level: database, GDS, DEF, abstract LEF, Liberty at SS, TT and FF,
 # netlist, parasitics, standalone constraints of each mode and corner and, for B0, the ECO's inputs, with a manifest
-# HANDOFF_GRADES names the grades: 1100 hands off its revisions a0 and b0, and 1200 the 1.2 GHz grade.
+# HANDOFF_GRADES names the grades: 1100 hands off its revisions a0, b0, c0, c1 and r2, and 1200 the 1.2 GHz grade.
 HANDOFF ?= build/handoff
 HANDOFF_GRADES ?= 1100 1200
 HANDOFF_SCRIPTS := scripts/handoff.sh scripts/handoff_view.tcl scripts/handoff_constraints.tcl scripts/port_slacks.tcl \
@@ -451,7 +451,8 @@ HANDOFF_SCRIPTS := scripts/handoff.sh scripts/handoff_view.tcl scripts/handoff_c
 handoff: $(HANDOFF_SCRIPTS)
 ifneq ($(filter 1100,$(HANDOFF_GRADES)),)
 	$(MAKE) --no-print-directory GRADE= route-all final-views route-top build/fernleaf_pol/final.def b0 c0 c1 \
-	    $(foreach view,odb def gds lef spef,$(C1)/fp_policer/final.$(view))
+	    $(foreach view,odb def gds lef spef,$(C1)/fp_policer/final.$(view)) \
+	    $(if $(filter r2,$(or $(HANDOFF_REVISIONS),r2)),r2 r2-partitions)
 endif
 ifneq ($(filter 1200,$(HANDOFF_GRADES)),)
 	$(MAKE) --no-print-directory GRADE=1200 route-all final-views route-top build/1200/fernleaf_pol/final.def

@@ -2,7 +2,8 @@
 # the project's test command: sign-off groups that need no layout (coverage among them), the lock of the
 # 1.2 GHz grade's configurations, the RTL bench at four clk periods, the policer's flow through global
 # placement, equivalence, early sign-off, the floorplan checker, every level routed with the own checks of the
-# final layouts, the B0 ECO with its frozen cells and the same checks, and the steppings C0 and C1
+# final layouts, the B0 ECO with its frozen cells and the same checks, the steppings C0 and C1, and R2's placed
+# floorplan with its outline and partition checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -128,6 +129,19 @@ step "frozen-fp_packer_c1" signoff run signoff/fp_packer_c1.toml -j "$jobs" --on
     --out build/signoff/fp_packer_c1.frozen
 step bench-c1 make bench-c1 BENCH_JOBS="$jobs"
 step bench-c1-bad make bench-c1-bad BENCH_JOBS="$jobs"
+
+# R2: its top placed around C1's partitions, with its configuration's early run, the outline and channel checks and
+# their faulty cases on the placed floorplan, and the partition files it reads against C1's. CI makes no whole
+# sign-off run, so the files that the partitions' runs judged are left out of that check.
+r2_placed=build/r2/flow/fernleaf_pol/5_place
+step r2-place make r2-place r2-partitions build/r2/fernleaf_pol/blocks/fp_policer.lef build/r2/fernleaf_pol/blocks/fp_packer.lef
+step early-fernleaf_pol_r2 signoff run signoff/fernleaf_pol_r2.toml -j "$jobs" --early "$r2_placed.def"
+step r2-floorplan make r2-check-floorplan
+step r2-floorplan-bad make r2-check-floorplan-bad
+step r2-layout-outline make r2-check-layout-outline R2_LAYOUT="$r2_placed.odb"
+step r2-layout-outline-bad make r2-check-layout-outline-bad R2_LAYOUT="$r2_placed.odb"
+step r2-partitions make check-r2-partitions R2_PARTITION_GROUPS=abstracts,copies,views
+step r2-partitions-bad make check-r2-partitions-bad R2_PARTITION_GROUPS=abstracts,copies,views
 
 wait $mutants
 echo "mutants ran for $((SECONDS - mutants_start)) s beside the steps above"

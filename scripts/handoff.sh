@@ -131,11 +131,11 @@ eco_record() {
     } > "$out/README.txt"
 }
 
-# the 1.1 GHz grade in its revisions a0, b0, c0 and c1, and the 1.2 GHz grade as 1200
+# the 1.1 GHz grade in its revisions a0, b0, c0, c1 and r2, and the 1.2 GHz grade as 1200
 revisions=()
 for grade in ${HANDOFF_GRADES:-1100 1200}; do
     case $grade in
-        1100) revisions+=(a0 b0 c0 c1) ;;
+        1100) revisions+=(a0 b0 c0 c1 r2) ;;
         1200) revisions+=(1200) ;;
         *) fail "unknown grade $grade" ;;
     esac
@@ -151,14 +151,14 @@ revision_root() {
     case $1 in
         a0) echo build ;;
         b0) echo "$B0" ;;
-        c0 | c1) echo "build/$1" ;;
+        c0 | c1 | r2) echo "build/$1" ;;
         1200) echo build/1200 ;;
     esac
 }
 revision_suffix() {
     case $1 in
         a0) echo "" ;;
-        b0 | c0 | c1) echo _b0 ;;
+        b0 | c0 | c1 | r2) echo _b0 ;;
         *) echo "_$1" ;;
     esac
 }
@@ -172,6 +172,7 @@ for revision in "${revisions[@]}"; do
     suffix=$(revision_suffix $revision)
     blocks=()
     [ $revision = a0 ] || blocks=(BLOCK_BUILD=$root)
+    [ $revision = r2 ] && blocks+=(OUTLINE=r2)
     for level in "${levels[@]}"; do
         out=$HANDOFF/$revision/$level
         logs=$work/$revision/$level
@@ -294,7 +295,8 @@ fi
     echo
     echo "Each revision holds one folder for each level (fp_policer, fp_packer, fernleaf_pol): a0, b0, c0 and c1 of"
     echo "the 1.1 GHz grade, and 1200 for the 1.2 GHz grade. Here: ${revisions[*]}. c0 is b0 with spare cells, and"
-    echo "c1 changes the packer in metal alone on c0, whose policers it keeps."
+    echo "c1 changes the packer in metal alone on c0, whose policers it keeps. r2 is c1's design in the two-row outline:"
+    echo "its partitions are c1's, and only its top is new."
     echo
     echo "LEVEL.odb                  routed database"
     echo "LEVEL.gds                  GDS; the top's holds the partitions' layouts"
@@ -304,7 +306,7 @@ fi
     echo "LEVEL.spef                 parasitics"
     echo "LEVEL_ss.lib, _tt, _ff     timing views"
     echo "MODE_ss.sdc, _tt, _ff      standalone constraints of the func and shift modes (LEVEL_b0_MODE_... in b0,"
-    echo "                           c0 and c1, which keep b0's constraints, and LEVEL_1200_MODE_... in 1200)"
+    echo "                           c0, c1 and r2, which keep b0's constraints, and LEVEL_1200_MODE_... in 1200)"
     echo "eco/                       B0 only: the ECO's scripts, constraints and input checksums"
     echo
     echo "Port delays in the constraints count from the edge of each clock at the block's own clock port"

@@ -1,16 +1,16 @@
 #!/usr/bin/env bash
 # every level of a speed grade rebuilt to GDS, the whole sign-off run at each level, then the project's own checks
-# of the final layouts; for the 1.1 GHz grade A0, the B0 ECO and, beside them, the steppings C0 and C1. GRADE=1200
-# takes the 1.2 GHz grade alone. RELEASE=1 runs both grades side by side, hands off both and runs the release bars
-# at all fourteen configurations.
+# of the final layouts; for the 1.1 GHz grade A0, the B0 ECO and, beside them, the steppings C0 and C1 and
+# derivative R2. GRADE=1200 takes the 1.2 GHz grade alone. RELEASE=1 runs both grades side by side, hands off both
+# and runs the release bars at all fifteen configurations.
 # The summary lists every step, and any failure fails the whole.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 grade=${GRADE:-}
 release=${RELEASE:-0}
-# RELEASE_PART=released takes A0, B0 and the 1.2 GHz grade alone, and RELEASE_PART=steppings C0 and C1 alone, for
-# a release split by stepping, each part from a clean clone of one commit.
+# RELEASE_PART=released takes A0, B0 and the 1.2 GHz grade alone, and RELEASE_PART=steppings C0, C1 and R2 alone,
+# for a release split by stepping, each part from a clean clone of one commit.
 part=${RELEASE_PART:-all}
 case $part in
     all | released | steppings) ;;
@@ -67,9 +67,9 @@ grade_chain() {
     if [ -n "$grade" ]; then
         step layouts make $g route-all final-views sram-view route-top $root/fernleaf_pol/final.def
     else
-        # One make builds every layout of A0, B0, C0 and C1 before the steppings' runs fork, since two makes
+        # One make builds every layout of A0, B0, C0, C1 and R2 before the steppings' runs fork, since two makes
         # at once would rewrite the same stage stamps.
-        steppings_layouts=(c0 c1)
+        steppings_layouts=(c0 c1 r2 r2-partitions)
         [ "$part" = released ] && steppings_layouts=()
         step layouts make $g route-all final-views sram-view route-top $root/fernleaf_pol/final.def b0 \
             "${steppings_layouts[@]}"
@@ -77,7 +77,7 @@ grade_chain() {
             steppings_chain
             step bench-c1 make bench-c1
             step bench-c1-bad make bench-c1-bad
-            [ "$release" = 1 ] || step handoff make handoff HANDOFF=build/handoff HANDOFF_GRADES=1100 HANDOFF_REVISIONS="c0 c1"
+            [ "$release" = 1 ] || step handoff make handoff HANDOFF=build/handoff HANDOFF_GRADES=1100 HANDOFF_REVISIONS="c0 c1 r2"
             return
         fi
         steppings=
@@ -129,14 +129,16 @@ grade_chain() {
 }
 
 # C0 and C1 on the routed B0 layouts, beside A0 and B0: the spares and C0's repair round, C0's sign-off runs and
-# own checks, then the packer's metal-only change and C1's runs
+# own checks, then the packer's metal-only change and C1's runs, and R2's top around C1's partitions with its run
+# and own checks
 steppings_chain() {
     signoff_levels fp_policer_c0 fp_packer_c0 fp_packer_c1
     step spare-distance-bad make spare-distance-bad
     step c1-top make check-c1-top
     step c1-top-bad make check-c1-top-bad
-    signoff_levels fernleaf_pol_c0 fernleaf_pol_c1
+    signoff_levels fernleaf_pol_c0 fernleaf_pol_c1 fernleaf_pol_r2
     step c0-checks make c0-checks
+    step r2-checks make r2-checks
 }
 
 # whole runs of the levels given, side by side when the steppings run alone and one at a time beside the other
@@ -172,7 +174,7 @@ release_level() {
 }
 
 released_configurations="fp_policer fp_packer fernleaf_pol fp_policer_b0 fp_packer_b0 fernleaf_pol_b0"
-steppings_configurations="fp_policer_c0 fp_packer_c0 fernleaf_pol_c0 fp_packer_c1 fernleaf_pol_c1"
+steppings_configurations="fp_policer_c0 fp_packer_c0 fernleaf_pol_c0 fp_packer_c1 fernleaf_pol_c1 fernleaf_pol_r2"
 grade_configurations="fp_policer_1200 fp_packer_1200 fernleaf_pol_1200"
 case $part in
     all) a0_configurations="$released_configurations $steppings_configurations" ;;
@@ -229,12 +231,12 @@ echo
 case $part in
     all) step handoff make handoff ;;
     released) step handoff make handoff HANDOFF_REVISIONS="a0 b0 1200" ;;
-    steppings) step handoff make handoff HANDOFF_GRADES=1100 HANDOFF_REVISIONS="c0 c1" ;;
+    steppings) step handoff make handoff HANDOFF_GRADES=1100 HANDOFF_REVISIONS="c0 c1 r2" ;;
 esac
 
 if [ ! -s "$logs/failed" ]; then
     for group in "fernleaf_pol fernleaf_pol_b0 fernleaf_pol_1200 fp_packer fp_packer_b0 fp_packer_1200" \
-            "fernleaf_pol_c0 fernleaf_pol_c1 fp_packer_c0" "fp_packer_c1 fp_policer_c0" \
+            "fernleaf_pol_c0 fernleaf_pol_c1 fp_packer_c0" "fp_packer_c1 fp_policer_c0 fernleaf_pol_r2" \
             "fp_policer fp_policer_b0 fp_policer_1200"; do
         for level in $group; do
             [[ " $a0_configurations $grade_configurations " == *" $level "* ]] || continue
