@@ -88,7 +88,7 @@
   "flow": {
     "config": "flow/settings/fernleaf_pol_r2.tcl",
     "sdc": [
-      "constraints/fernleaf_pol_func.sdc"
+      "constraints/fernleaf_pol_b0_func.sdc"
     ]
   },
   "goal": {
