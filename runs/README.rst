@@ -1152,10 +1152,51 @@ run gave but that no record kept.
      - 1,285 + 56,060
      - ``2dc8220``
 
+   * - R2, placement
+     - ``fernleaf_pol_r2``
+     - placement, ideal clocks (flow's mode)
+     - +59.8
+     - 0
+     - ``-``
+     - ``-``
+     - ``-``
+     - 1,336 + 56,060
+     - ``2c214fb``
+   * - R2, global route
+     - ``fernleaf_pol_r2``
+     - global route
+     - +94.3
+     - 0
+     - +5.2 (FF)
+     - 0
+     - ``-``
+     - 1,396 + 56,060
+     - ``2c214fb``
+   * - R2, spares and repair round, routed
+     - ``fernleaf_pol_r2``
+     - final (flow)
+     - +120.1
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 1,458 + 56,060
+     - ``2c214fb``
+   * - R2, sign-off ``--record``
+     - ``fernleaf_pol_r2``
+     - SIGNOFF PASS
+     - +117.6
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 1,315 + 56,060
+     - ``75a6550``
+
 The records: 2026-12-25-trial.rst, 2026-12-25-partitions-routed.rst, 2026-12-25-signoff-first.rst,
 2026-12-25-signoff-pass.rst, 2026-12-25-b0-eco.rst, 2026-12-26-closure.rst, 2026-12-26-release-1.0.rst,
 2026-12-26-grade-1200.rst, 2026-12-26-release-1.1.rst, 2026-12-26-release-1.2.rst,
-2026-12-26-steppings-c0-c1.rst and 2026-12-26-release-1.3.rst. The rows of sign-off runs give the sign-off command's own
+2026-12-26-steppings-c0-c1.rst, 2026-12-26-release-1.3.rst and 2026-12-27-r2.rst. The rows of sign-off runs give the sign-off command's own
 figures, from its own extraction, and the rows of the flow its own.
 
 The failed and open runs kept only the figures that their records quote. The sign-off command empties its report

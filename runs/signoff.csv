@@ -75,6 +75,21 @@ fernleaf_pol_c1,setup_slack_ns,0.114904
 fernleaf_pol_c1,synth_cells,3160
 fernleaf_pol_c1,timed_endpoints,7248
 fernleaf_pol_c1,wire_length_um,220233
+fernleaf_pol_r2,bench_latency_cycles,17
+fernleaf_pol_r2,bench_throughput_pct,100
+fernleaf_pol_r2,cell_area_um2,1314.58
+fernleaf_pol_r2,core_area_um2,79725.4
+fernleaf_pol_r2,die_area_um2,80975.6
+fernleaf_pol_r2,excepted_endpoints,340
+fernleaf_pol_r2,exceptions,9
+fernleaf_pol_r2,hold_slack_ns,0.004886
+fernleaf_pol_r2,max_delays_ns,5.909
+fernleaf_pol_r2,period_ns,0.909
+fernleaf_pol_r2,power_mw,112.582
+fernleaf_pol_r2,setup_slack_ns,0.117648
+fernleaf_pol_r2,synth_cells,3160
+fernleaf_pol_r2,timed_endpoints,7248
+fernleaf_pol_r2,wire_length_um,224259
 fp_packer,bench_latency_cycles,17
 fp_packer,bench_throughput_pct,100
 fp_packer,cell_area_um2,1823.14
