@@ -213,3 +213,49 @@ from the table above. The runs named are in the run record *Steppings C0 and C1*
        remarked (A0, B0, C0 and the 1.2 GHz grade) and which does not (C1).
      - the documents
 
+
+Derivative R2: the two-row outline
+----------------------------------
+
+The plan for derivative R2 (specification, Derivative R2) was reviewed in the same way, with the built design's
+floorplan, power and check scripts for figures. Its rows are numbered apart from the tables above. The runs named
+are in the run record *Derivative R2*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A 50 um bump grid centred on a die of about 345 x 232 um gives 35 VDD and 30 VSS bumps against the strip's
+       39 and 36 for the same power, so the top's VDD drop of 2.26% would scale to about 2.52% against its 2.5%.
+     - high
+     - The top's M8 and M9 straps stand at half the strip's pitch, which doubles the straps under each pad and
+       across the die, and the integration notes state R2's bump count as a condition on the chip.
+     - ``make placed-drop-strip`` and ``make placed-drop-r2`` on the placed floorplans before the clock tree
+       (0.67% and 0.47% on VDD, own estimate), and sign-off's IR check at ``fernleaf_pol_r2`` (1.46% VDD, 1.31%
+       VSS)
+   * - D2
+     - The layout check held the aspect to 4.5 to 5.5, and the layout and floorplan checks sorted the partitions
+       by x and tested each neighbour's gap, so two stacked policers read a gap of about -132.7 um and the spine
+       was never measured.
+     - high
+     - The aspect band comes from each level's settings, and every gap between facing edges of two partitions
+       whose spans overlap on the other axis is measured and held to 12 um, the spine included.
+     - the layout and floorplan checks on the strip and on R2, each also refusing an R2 floorplan whose spine is
+       12.96 um
+   * - D3
+     - The spine is 10.8 um (about 390 tracks on M4 and M6 against about 430 in the strip's north band), and with
+       the packer's feed inputs it would carry about 246 nets at its busiest point.
+     - high
+     - The specification counts nets against tracks at the busiest points of the spine and the north band from
+       the global routes. Placement put the packer's feed registers in the spine's west half rather than in the
+       north band, and the spine's busiest point still carries fewer nets than the strip's north band, so the
+       feed inputs are not held to the north band.
+     - global route of R2 without overflow, its congestion map, and ``make channel-tracks`` and
+       ``make channel-tracks-r2`` (202 nets on 610 free tracks at the spine's busiest point against 329 in the
+       strip's north band)

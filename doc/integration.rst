@@ -656,3 +656,48 @@ Estimates and what was not checked
   anything the chip places above M9.
 - The output budgets of the hand-off constraints carry the clock reconvergence credit described under Hand-off
   constraints.
+
+Derivative R2
+-------------
+
+Derivative R2 is the block for a slot of about 3:2 between the same neighbours, with the same edges for
+descriptors, extension words, APB and scan, and the same ports, clocks, modes, resets, budgets and function as
+stepping C1 (drop over remark). Its partitions are C1's, unchanged: the C0 policer and the C1 packer, with their
+own figures above and in *Spares and steppings C0 and C1*. Only the top's layout is new. The figures of this
+section come from R2's layout and its whole sign-off run of commit ``75a6550``, recorded in the run record
+*Derivative R2*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Lower-left corner in the top (um)
+     - Orientation
+   * - ``u_pack``
+     - ``fp_packer``
+     - (12.096, 41.040)
+     - ``N``
+   * - ``u_pol0``, ``u_pol1``
+     - ``fp_policer``
+     - (70.848, 120.960), (213.840, 120.960)
+     - ``FS`` (mirrored about the horizontal axis)
+   * - ``u_pol2``, ``u_pol3``
+     - ``fp_policer``
+     - (70.848, 10.800), (213.840, 10.800)
+     - ``N``
+
+The die is 348.732 x 232.200 um (80,975.6 um2), its core 346.572 x 230.040 um from (1.080, 1.080). The policers
+stand in two rows with a spine of 10.8 um between them, the north row mirrored so that the data pins of all
+four face the spine, and the packer in a west column with its pin edge at the spine's west end. The pins keep
+their edges and layers: descriptors on the east half of the north edge (x = 176.4 to 312.4 um), ``clk`` and
+``rst_n`` at its middle (x = 173.8 um), extension words on the west half of the south edge (x = 14.1 to
+172.4 um), and scan (y = 2.0 to 12.5 um), ``presetn``, ``pclk`` and APB (y = 123.0 to 169.0 um) on the west
+edge. The final DEF gives every pin's place.
+
+The supply pins are ``VDD`` and ``VSS`` on M9, 64 vertical straps of each net, 1.6 um wide, every 5.4 um
+(``VDD`` from x = 4.68 um, ``VSS`` from x = 2.08 um), over M8 straps every 5.4 um, half the strip's pitch; M5 to
+M7 are as in the strip. On the chip's 50 um bump grid centred on the die, R2 gets 35 ``VDD`` bumps with 1,615
+feed points and 30 ``VSS`` bumps with 1,445 points under their 16 um pads. The chip's bump plan must give at
+least this. Sign-off's static drop of the top is then 1.46% on ``VDD`` and 1.31% on ``VSS``, against the
+strip's 2.26% and 1.85%, at 112.5 mW.

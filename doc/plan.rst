@@ -668,3 +668,154 @@ enable is free so that functional and shift paths are both timed, with no slew o
 violation. Hold at FF is the likelier miss on the short path from the delay line's last register through one
 AO22, and a spare buffer is its remedy. A mapping that misses changes (another spare, a spare buffer, another
 decomposition), and the base layers stay as they are. Equivalence is proved against the resynthesized C1 RTL.
+
+Derivative R2
+-------------
+
+R2 places C1's design in a slot of about 3:2 between the same neighbours, with the same edges for descriptors,
+extension words, APB and scan. Its partitions are C1's as they stand: four copies of the C0 policer and the C1
+packer, with their layouts, abstracts and timing views unchanged byte for byte. The top's netlist is C0's, so
+the function is C1's and the latency stays 17 cycles. Only the top is implemented again, with the strip's
+stages and the settings in which R2 differs (flow/settings/fernleaf_pol_r2.tcl), against the B0 constraints
+that C1 keeps. Clocks, modes, resets, port names and every other target are the strip's.
+
+Outline
+~~~~~~~
+
+The policers stand in two rows of two, east of a west column. Partition corners stay on the strip's grid of
+2.16 um in y and 0.432 um in x, so every partition pin lands on a track of the top in either orientation. The
+north row is mirrored about its horizontal axis (``MX``), so the data pins of all four policers face the band
+between the rows, the spine. The spine is five steps of the grid, 10.8 um, since six (12.96 um) would break the
+12 um rule for channels and bands. The near policers, ``u_pol0`` and ``u_pol1``, stand in the north row beside
+the configuration master; ``u_pol2`` and ``u_pol3``, whose configuration passes the relay, stand in the south
+row. The packer stands in the west column with its north edge, which carries all its data pins, at the spine's
+west end, 1.08 um below the policers' edge as in the strip. The west region lies above it and the extension-word
+registers below it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - width
+     - core margin 1.08, west band 11.016, packer 48.6, two channels of 10.152 and 10.26 (the 0.432 um grid), two
+       policers of 132.732, halo 1.08 and core margin 1.08
+     - 348.732 um
+   * - height
+     - south band 10.8 (with the core margin), two policers of 99.36, spine 10.8, north band 11.88
+     - 232.200 um
+   * - outline
+     - within the goal of 81,334 um2 (the strip's 77,461 um2 plus 5%)
+     - 80,975.6 um2, 1.50:1
+   * - partition places
+     - ``u_pack`` (12.096, 41.040) ``R0``; ``u_pol0`` (70.848, 120.960) and ``u_pol1`` (213.840, 120.960)
+       ``MX``; ``u_pol2`` (70.848, 10.800) and ``u_pol3`` (213.840, 10.800) ``R0``
+     - corners in um
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Span (um)
+     - Pins
+   * - north
+     - 173.8 to 173.9
+     - ``clk``, ``rst_n``
+   * - north
+     - 176.4 to 236.4
+     - ``desc0_data[71:0]``, ``desc1_data[71:0]``, the fields that only the packer's feed takes
+   * - north
+     - 237.4 to 249.4
+     - valid bits and ``desc*_data[87:72]`` (length and color), which every feed takes
+   * - north
+     - 251.4 to 269.4
+     - meter indices of ``u_pol0`` (``[97:88]``) and ``u_pol2`` (``[117:108]``), the west column of policers
+   * - north
+     - 294.4 to 312.4
+     - meter indices of ``u_pol1`` (``[107:98]``) and ``u_pol3`` (``[127:118]``), the east column
+   * - south
+     - 14.1 to 110.8
+     - ``ext0_vld``, ``ext0_data``
+   * - south
+     - 112.8 to 172.4
+     - ``ext1_vld``, ``ext1_data``
+   * - west
+     - 2.0 to 12.5
+     - ``scan_en``, ``scan_in``, ``scan_out``
+   * - west
+     - 123.0 to 169.0
+     - ``presetn``, ``pclk`` and APB, beside the west region
+
+North and south pins are on M5 and west pins on M4, as in the strip.
+
+Wires against tracks
+~~~~~~~~~~~~~~~~~~~~
+
+The spine and the north band are each 10.8 um of core, which gives 675 tracks on the horizontal layers M2, M4
+and M6 (394 on M4 and M6), of which the top's rails and straps take 49 to 65. The plan routed the packer's feed
+inputs (about 170 wires) over the north band and down the west column, because with them the spine was
+estimated at about 246 nets on its 390 tracks of M4 and M6. Placement put the packer's feed registers in the
+spine's west half instead, between the input registers and the packer, and the count at the spine's busiest
+point stays well below the strip's north band, so no fence holds them in the north band. The counts below are
+nets whose global routes cross a line across the channel, at the busiest of the positions 5 um apart
+(``make channel-tracks`` and ``make channel-tracks-r2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Busiest point
+     - Nets
+     - Free tracks
+     - Use
+   * - strip, north band
+     - x = 60 um, at the packer's north-east corner
+     - 329
+     - 610
+     - 54%
+   * - R2, spine
+     - x = 65 um, its west end
+     - 202
+     - 610
+     - 33%
+   * - R2, spine between the rows
+     - x = 190 um
+     - 201
+     - 626
+     - 32%
+   * - R2, north band
+     - x = 215 um
+     - 188
+     - 612
+     - 31%
+
+In R2 the packer's north-east corner (x = 60 um, in the west column) is crossed by 310 nets, against the strip's
+329 there. Global route of R2 ends without overflow.
+
+Power
+~~~~~
+
+The bumps on their 50 um grid centred on the die give R2 35 VDD and 30 VSS bumps, against the strip's 39 and 36,
+for the same 112.5 mW. At the strip's straps the top's VDD drop of 2.26% would scale to about 2.5%. R2's M8 and M9
+straps therefore stand at half the strip's pitch (1.6 um wide, 1.0 um apart, every 5.4 um), which puts about
+twice as many straps under each pad: 1,615 VDD and 1,445 VSS feed points against 867 and 816. The M5 to M7
+straps and the partitions' grids are the strip's, and the top's M7 straps meet the mirrored row's M6 straps as
+they lie. On the placed floorplan, the project's own estimate of the drop (``make placed-drop-strip`` and
+``make placed-drop-r2``, partitions at their own sign-off power, no partition grid modelled) gives R2 0.47% on
+VDD and 0.48% on VSS against the strip's 0.67% and 0.68%. The estimate reads about 3.5 times below sign-off on
+the strip's final layout, so it serves only to compare grids. Sign-off's static drop of the routed R2 top is
+1.46% on VDD and 1.31% on VSS, against the strip's 2.26% and 1.85%.
+
+Clock tree and spares
+~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters at the middle of the north edge, and the tree is built as in the strip, with the partitions'
+pins early by their port registers' latency. Only the packer's pin gets a buffer (24 ps of the 21 ps wanted);
+the policers' 13 ps stays below one buffer's delay. The top's spares follow the C0 plan at the top: one set a
+cluster on a grid of 13 x 9 points of 26.66 x 25.56 um, 57 clusters after those that served no cell were taken
+out, 521 spares of 57.8 um2 (4.6% of the top's other 1,257 um2 of standard cells) with 8 flops on leaf nets, on
+no scan chain, and every standard cell within 18.5 um of a complete cluster. One repair round of hold and slew cells (``r2_*``) follows the spares, as C0's does.

@@ -224,8 +224,9 @@ compare with each level's whole sign-off run, a run that CI does not make.
      - the packer's parasitics scaled tenfold
    * - ``check-layout``
      - utilization at placement, before the clock tree, within 1 point of its target (53% policer, 58%
-       packer), with the routed figure and its growth reported beside it, channels and bands at most 12 um,
-       the aspect within 4.5 to 5.5, every port on its side, SLVT at most 25% of cells, and hold buffers under
+       packer), with the routed figure and its growth reported beside it, every gap between facing edges of
+       two partitions whose spans overlap on the other axis and every band at most 12 um, the aspect within
+       the band of the level's settings (4.5 to 5.5 for the strip, 1.3 to 1.7 for R2), every port on its side, SLVT at most 25% of cells, and hold buffers under
        10% of cell area, counted from the lists of cells that hold repair inserted at the clock tree and routing
        stages and, in B0, that the ECO added. A missing list fails the check, and listed cells no longer placed
        are reported. Per level and for the chip
@@ -339,3 +340,40 @@ which must fail: the C1 bench on the released lane, the released bench on the C1
 both-flag count. With the define off, the released run list gave byte-identical logs with the model and bench
 before and after the switch was added, at 0.909 and 0.833 ns. The handshake run reaches one such descriptor
 only, since it checks 16 descriptors of one class.
+
+Derivative R2
+-------------
+
+``make r2-checks`` runs every check of the final layouts on R2's top with C1's partitions, against R2's own sign-off
+run and the partitions' runs ``fp_policer_c0`` and ``fp_packer_c1``, and fails after all have run if one failed.
+Besides the checks above it runs these, each with its faulty case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it reads and requires
+     - Faulty case
+   * - ``check-r2-partitions``
+     - every partition file that R2 reads equals C1's byte for byte: the partitions' entries of R2's sign-off
+       configuration against C1's, the abstracts that R2's stages read, the copies under build/r2, the views
+       under the flow's partition folder, the partition files that every stage's stamp recorded, and C1's files
+       as their own sign-off runs judged them
+     - one byte changed in the packer's abstract, the packer's FF view missing, a configuration naming the C0
+       packer's run, and the flow pointed at C0's views
+   * - ``r2-check-floorplan``, ``r2-check-layout-outline``
+     - the floorplan check on R2's placed DEF and the layout check's outline, channel and band items on its final
+       layout, with the aspect band of R2's settings and the spine measured as a channel
+     - the north row one 2.16 um step higher (a spine of 12.96 um), a die 40 um taller, and settings without an
+       aspect band
+   * - ``r2-check-bump-sources``
+     - R2's feed points in its configuration, written again from its final layout
+     - a point moved
+   * - ``r2-spare-distance``
+     - every standard cell of R2's top within 20 um of a complete spare cluster
+     - the cluster whose cells lie farthest from the next taken out
+
+CI places R2's top and runs its early sign-off, the outline and channel checks on the placed floorplan with
+their faulty cases, and the partition check without the files that the partitions' sign-off runs judged, since
+CI makes no whole run.
+

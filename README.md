@@ -66,7 +66,8 @@ The layouts of A0, B0 and the 1.2 GHz grade equal release 1.2's byte for byte.
 
 Both grades are signed off: the 1.1 GHz grade (A0 and B0) here and the 1.2 GHz grade below. Steppings C0 and
 C1 are signed off at every level but the C1 top, whose frozen check the sign-off command cannot run on a
-layout equal to its start (Steppings C0 and C1 below). Closed for the
+layout equal to its start (Steppings C0 and C1 below). Derivative R2, C1's design in a two-row outline, is
+signed off in a whole `--record` run with every own check (Derivative R2 below). Closed for the
 1.1 GHz grade: every level of both revisions gives SIGNOFF PASS in a whole sign-off run in both modes, `func` and
 `shift`, at SS, TT and FF, with the outline at RTL freeze as a goal, and every own check and faulty case
 passes. The runs of commit `28a184d`, recorded in runs/signoff.csv by commit `3154924`, give the figures
@@ -198,22 +199,52 @@ compares the two layouts in its place, and every other check of the C1 top passe
 | own checks on C0 | as at 1.1 GHz | all pass: utilization 53.2/57.9% at placement, SLVT chip 5.5%, hold cells chip 2.8%, clock slew 77.7 ps, boundary skew 22.9 ps, flat +46.9 / +6.0 ps | `make c0-checks` |
 | released configurations | unchanged | B0 rebuilt with the new ECO stage: same sha256 of every final DEF, GDS, SPEF and view; A0 and 1.2 GHz stages unchanged | runs/2026-12-26-steppings-c0-c1.rst |
 
+## Derivative R2
+
+R2 is C1's design in a two-row outline of about 3:2 for a second chip's slot, with the same edges for
+descriptors, extension words, APB and scan (Fernleaf-POL specification, Derivative R2). Its partitions are C1's,
+byte for byte (the C0 policer and the C1 packer), and only the top is laid out again, from C0's netlist, in
+348.732 x 232.200 um (80,975.6 um2, 1.50:1, against the goal of 81,334 um2). The policers stand in two rows with
+a 10.8 um spine between them, the north row mirrored so that all four face it with their data pins, and the
+packer in a west column with its pin edge at the spine's west end. Its configuration is
+`signoff/fernleaf_pol_r2.toml` with the locked limits of the same name, `make r2` builds it in build/r2, and
+`make r2-checks` runs every own check of the final layouts on it (runs/2026-12-27-r2.rst).
+
+![Derivative R2 routed: packer in the west column, policers 0 and 1 (mirrored) north of the spine, 2 and 3 south of it](doc/images/fernleaf_pol_final_r2.png)
+
+R2 is signed off: its whole `--record` run of commit `75a6550` gave SIGNOFF PASS, and `make r2-checks` passed
+every own check and faulty case on the same layout, the check that every partition file R2 reads equals C1's
+among them. Its weaknesses: boundary skew at FF is 29.1 ps at the packer, under the 30 ps margin by 0.9 ps;
+hold at FF is +4.9 ps; and the packer's feed inputs run along the spine rather than over the north band, with
+the spine at 33% of its free tracks against the strip's north band at 54%.
+
+| Figure | R2 | C1's strip |
+|---|---|---|
+| die, aspect | 348.732 x 232.200 um, 80,975.6 um2, 1.50:1 | 634.716 x 122.040 um, 77,460.7 um2, 5.20:1 |
+| busiest channel at global route (nets on free tracks of M2, M4, M6) | spine 202 of 610 (33%), north band 188 of 612 (31%) | north band 329 of 610 (54%) |
+| global-route overflow | 0 | 0 |
+| setup at SS, hold at FF (sign-off) | +117.6 ps, +4.9 ps | +114.9 ps, +5.6 ps |
+| boundary skew, SS and FF (held to 30 ps) | 24.5 ps, 29.1 ps | 22.9 ps |
+| static drop, VDD and VSS (2.5% each) | 1.46%, 1.31% (35 and 30 bumps) | 2.26%, 1.86% (39 and 36 bumps) |
+| power | 112.6 mW | 112.5 mW |
+| top's spares | 57 clusters, 521 cells, 57.8 um2 (4.6%), 8 flops, 18.52 um at most | 58 clusters, 540 cells, 62.4 um2 (4.9%), 18 flops, 18.13 um |
+
 ## Sign-off
 
 The project's sign-off is the installed `signoff` command, which the project needs and does not contain.
 Each level has its configuration in signoff/ for each grade and revision (`fp_policer.toml`, `fp_packer.toml`,
-`fernleaf_pol.toml`, the B0 files `*_b0.toml`, the 1.2 GHz grade's `*_1200.toml` and the steppings' `*_c0.toml`
-and `*_c1.toml`), which includes the locked limits of its grade or stepping. Only SIGNOFF PASS at every level
+`fernleaf_pol.toml`, the B0 files `*_b0.toml`, the 1.2 GHz grade's `*_1200.toml`, the steppings' `*_c0.toml`
+and `*_c1.toml`, and R2's `fernleaf_pol_r2.toml`), which includes the locked limits of its grade or stepping. Only SIGNOFF PASS at every level
 counts as signed off. Items not met stand in signoff/pending, which now holds a project row for the 1.2 GHz
 grade's boundary skew over the 30 ps margin and two `tool:` rows for the C1 top's frozen check and its
 release bar.
 `make signoff` rebuilds every level of the 1.1 GHz grade from its sources to GDS, runs the whole sign-off command
 at each level, partitions first, and then the own checks of the final layouts, each also on a faulty case that
-it must refuse, for A0 and then for B0, with C0 and C1 beside them, and writes the hand-off views. `make signoff
-GRADE=1200` does the same for the 1.2 GHz grade. `make release` runs both grades side by side, hands off both,
-and then runs sign-off's release bars (`signoff run --release`) at all fourteen configurations.
+it must refuse, for A0 and then for B0, with C0, C1 and R2 beside them, and writes the hand-off views. `make
+signoff GRADE=1200` does the same for the 1.2 GHz grade. `make release` runs both grades side by side, hands off
+both, and then runs sign-off's release bars (`signoff run --release`) at all fifteen configurations.
 `make release RELEASE_PART=released` takes A0, B0 and the 1.2 GHz grade alone, and `RELEASE_PART=steppings`
-C0 and C1 alone, for a release split by stepping, each part from a clean clone of the same commit.
+C0, C1 and R2 alone, for a release split by stepping, each part from a clean clone of the same commit.
 
 The 1.2 GHz grade's sign-off configurations and design descriptions are written by scripts/grade_config.py from
 the 1.1 GHz ones, and `make check-grade-configs` holds them to it.
@@ -230,6 +261,9 @@ the RTL testbench at `clk` periods of 0.800, 0.833, 0.909 and 0.950 ns at three 
 the testbench's APB sequencing. For C0 and C1 it checks the configurations against their generator, builds
 both steppings on the routed B0 levels, runs the spare distance and its faulty case, the C0 and C1 freezes with
 C1's equivalence, the C1 top's comparison with C0's and its faulty case, and the C1 bench with its faulty cases.
+For R2 it places the top around C1's partitions, runs its early sign-off, the outline and channel checks on the
+placed floorplan with their faulty cases, and the partition check with its faulty cases, without the files that
+the partitions' whole runs judged.
 Flat timing and its faulty cases need each level's whole sign-off run, so only `make signoff` runs them. On a
 clean clone of the release commit `2dc8220` with an empty HOME, on an idle machine, `.ci/run` passed 56 of 56
 steps in 1,468 s, the mutant check running beside the other steps. On a clean clone of `da27bce` (release 1.3
@@ -249,7 +283,7 @@ completed in the records), likewise, it passed 56 of 56 in 1,726 s.
 | `make bump-sources` | the top's feed points under the bumps, written into its sign-off configuration |
 | `make b0` | the B0 ECO on every routed level, with its final databases, GDS and views in build/b0 |
 | `make b0-checks` | every own check of the final layouts, on the B0 layouts |
-| `make handoff` | database, GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone constraints and a manifest of A0, B0, C0, C1 and the 1.2 GHz grade in build/handoff |
+| `make handoff` | database, GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone constraints and a manifest of A0, B0, C0, C1, R2 and the 1.2 GHz grade in build/handoff |
 | `make pictures` | the layout picture of each level in doc/images |
 | `make bench-reset` | the bench's reset and preset runs from random start states at three seeds each |
 | `make bench-periods` | every run of the bench's run list on the RTL at `clk` periods of 0.800 to 0.950 ns, at three seeds |
@@ -261,11 +295,16 @@ completed in the records), likewise, it passed 56 of 56 in 1,726 s.
 | `make c1` | the packer's C1 RTL resynthesized, the spare mapping of eco/c1/changes.txt on C0, and the top finished with it, in build/c1 |
 | `make check-c1-top` | the C1 top's layout compared with C0's |
 | `make bench-c1` | the bench's run list on the C1 RTL with the model and bench under the C1 switch |
-| `make check-stepping-configs` | the configurations of C0 and C1 as scripts/stepping_config.py writes them |
+| `make check-stepping-configs` | the configurations of C0, C1 and R2 as scripts/stepping_config.py writes them |
+| `make r2` | R2's top placed and routed around C1's partitions, with its spares and repair round, in build/r2 |
+| `make r2-checks` | every own check of the final layouts on R2, with the partition check and the outline, channel and bump checks |
+| `make r2-pictures` | R2's placed and routed layouts and its congestion after global route, in doc/images |
+| `make channel-tracks`, `channel-tracks-r2` | nets against free tracks at the busiest point of the strip's north band, R2's spine and north band |
+| `make placed-drop-strip`, `placed-drop-r2` | the own estimate of the top's static drop on the placed floorplan |
 | `make signoff` | every level rebuilt to GDS, the whole sign-off run at each, every own check, then the same for B0, and the hand-off views |
 | `make ... GRADE=1200` | any target above for the 1.2 GHz grade, in build/1200 (`make signoff GRADE=1200`, `make check-layout-all GRADE=1200`) |
 | `make check-grade-configs` | the 1.2 GHz grade's configurations as scripts/grade_config.py writes them |
-| `make release` | both grades' `make signoff` side by side, the hand-off of both, then the release bars at all fourteen configurations (`RELEASE_PART=released` or `steppings` for one part) |
+| `make release` | both grades' `make signoff` side by side, the hand-off of both, then the release bars at all fifteen configurations (`RELEASE_PART=released` or `steppings` for one part) |
 | `make ci` | the test command above |
 
 build/ should be a link to a folder outside the repository, so that a clean checkout starts empty. The tools
