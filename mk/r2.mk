@@ -94,17 +94,18 @@ r2-route: $(R2_FLOW)/final.odb
 r2: $(R2_TOP)/final.gds $(R2_TOP)/final.def $(foreach corner,ss tt ff,$(R2_TOP)/final_$(corner).lib)
 
 # C1's partition files, copied under build/r2 so that the checks of the final layouts find every level of R2 in one
-# root
-$(R2)/fp_policer/final%: $(C1)/fp_policer/final%
-	@mkdir -p $(@D)
-	cp $< $@
+# root. The rules are written out file by file, since a pattern would lose to build/%.def on a clean tree, where
+# C1's files do not exist yet.
+R2_PARTITION_NAMES := $(foreach view,odb def gds lef spef,final.$(view)) \
+    $(foreach corner,ss tt ff,final_$(corner).lib final_$(corner)_ports.tcl)
+R2_PARTITION_FILES := $(foreach part,$(PARTITIONS),$(foreach name,$(R2_PARTITION_NAMES),$(R2)/$(part)/$(name)))
+define r2_partition_copy
+$(R2)/$(1)/$(2): $(C1)/$(1)/$(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach part,$(PARTITIONS),$(foreach name,$(R2_PARTITION_NAMES),$(eval $(call r2_partition_copy,$(part),$(name)))))
 
-$(R2)/fp_packer/final%: $(C1)/fp_packer/final%
-	@mkdir -p $(@D)
-	cp $< $@
-
-R2_PARTITION_FILES := $(foreach part,$(PARTITIONS),$(foreach view,odb def gds lef spef,$(R2)/$(part)/final.$(view)) \
-    $(foreach corner,ss tt ff,$(R2)/$(part)/final_$(corner).lib $(R2)/$(part)/final_$(corner)_ports.tcl))
 r2-partitions: $(R2_PARTITION_FILES)
 .PHONY: r2-partitions
 
