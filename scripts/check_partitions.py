@@ -117,7 +117,7 @@ def run_name(report):
     return os.path.basename(os.path.dirname(report))
 
 
-def check_config(verdicts, r2_path, c1_path):
+def check_config(verdicts, r2_path, c1_path, reports=True):
     r2 = read_config(verdicts, r2_path)
     c1 = read_config(verdicts, c1_path)
     if r2 is None or c1 is None:
@@ -145,6 +145,11 @@ def check_config(verdicts, r2_path, c1_path):
                 if runs != (RUNS[name], RUNS[name]):
                     verdicts.line("config", False, f"{label} {r2_value} names the run {runs[0]}, C1's {c1_value} "
                                   f"the run {runs[1]}, both must name {RUNS[name]}")
+                    continue
+                # A report exists only after a whole run, so without the signed group its path alone is held.
+                if not reports:
+                    verdicts.line("config", r2_value == c1_value, f"{label} {r2_value}, C1 {c1_value}, the run "
+                                  f"{RUNS[name]}; the report itself is judged with the signed group")
                     continue
             verdicts.compare("config", r2_value, c1_value, label)
     return c1
@@ -274,7 +279,7 @@ def main():
 
     # A group left out is named, since a run without sign-off reports cannot judge the signed files.
     verdicts = Verdicts()
-    c1_entries = check_config(verdicts, args.config, args.c1_config)
+    c1_entries = check_config(verdicts, args.config, args.c1_config, "signed" in groups)
     if "abstracts" in groups:
         check_abstracts(verdicts, args.r2_root, args.c1_root)
     if "copies" in groups:
