@@ -695,6 +695,16 @@ their edges and layers: descriptors on the east half of the north edge (x = 176.
 172.4 um), and scan (y = 2.0 to 12.5 um), ``presetn``, ``pclk`` and APB (y = 123.0 to 169.0 um) on the west
 edge. The final DEF gives every pin's place.
 
+.. figure:: images/fernleaf_pol_final_r2.png
+
+   R2's routed top: the packer in the west column below the west region, ``u_pol0`` and ``u_pol1`` mirrored north
+   of the spine, ``u_pol2`` and ``u_pol3`` south of it (M6 to M9 hidden)
+
+.. figure:: images/fernleaf_pol_spares_r2.png
+
+   Spare clusters of R2's top, in the bands, the spine, the channels and the west column (57 clusters, 521
+   spares, 8 flops).
+
 The supply pins are ``VDD`` and ``VSS`` on M9, 64 vertical straps of each net, 1.6 um wide, every 5.4 um
 (``VDD`` from x = 4.68 um, ``VSS`` from x = 2.08 um), over M8 straps every 5.4 um, half the strip's pitch; M5 to
 M7 are as in the strip. On the chip's 50 um bump grid centred on the die, R2 gets 35 ``VDD`` bumps with 1,615

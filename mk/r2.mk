@@ -134,10 +134,13 @@ r2-check-bump-sources-bad:
 	if [ $$status -eq 0 ]; then echo "the check passed a moved feed point"; exit 1; fi; \
 	echo "moved feed point: refused"
 
-# the placed and routed layout and the congestion after global route, drawn by the open layout viewer
+# the placed and routed layout and the congestion after global route, drawn by the open layout viewer, and the
+# top's spare clusters
 r2_picture = $(R2_ENV) BUILD=$(1) PICTURE_STAGE=$(2) PICTURE_SUFFIX=_r2 QT_QPA_PLATFORM=offscreen \
     openroad -exit -no_init -no_splash $(3) 2>&1 | tee $(1)/logs/picture_$(2).log
 r2-pictures: $(R2_FLOW)/5_place.def $(R2_FLOW)/7_grt.def $(R2_TOP)/final.def flow/picture.tcl flow/congestion_picture.tcl
 	$(call r2_picture,$(R2_FLOW),5_place,flow/picture.tcl)
 	$(call r2_picture,$(R2_FLOW),7_grt,flow/congestion_picture.tcl)
 	$(call r2_picture,$(R2_TOP),final,flow/picture.tcl)
+	$(PYTHON_EXE) scripts/spare_map.py $(R2_TOP)/final.def $(SPARE_MAP_LEFS) $(R2_TOP)/blocks/fp_policer.lef \
+	    $(R2_TOP)/blocks/fp_packer.lef --width 1800 --out doc/images/fernleaf_pol_spares_r2.png
