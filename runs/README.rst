@@ -1193,10 +1193,71 @@ run gave but that no record kept.
      - 1,315 + 56,060
      - ``75a6550``
 
+   * - release 1.4, part steppings, clean clone
+     - ``fp_policer_c0``
+     - SIGNOFF PASS, release bars PASS
+     - +50.3
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 4,633 + 2,247
+     - ``03bd61e``
+   * - release 1.4, part steppings, clean clone
+     - ``fp_packer_c0``
+     - SIGNOFF PASS, release bars PASS
+     - +131.5
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 1,884
+     - ``03bd61e``
+   * - release 1.4, part steppings, clean clone
+     - ``fernleaf_pol_c0``
+     - SIGNOFF PASS, release bars PASS
+     - +114.9
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 1,201 + 56,060
+     - ``03bd61e``
+   * - release 1.4, part steppings, clean clone
+     - ``fp_packer_c1``
+     - SIGNOFF PASS, release bars PASS
+     - +130.9
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 1,884
+     - ``03bd61e``
+   * - release 1.4, part steppings, clean clone
+     - ``fernleaf_pol_c1``
+     - SIGNOFF OPEN (frozen, tool: row), release bars FAIL on frozen
+     - +114.9
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 1,201 + 56,060
+     - ``03bd61e``
+   * - release 1.4, part steppings, clean clone
+     - ``fernleaf_pol_r2``
+     - SIGNOFF PASS, release bars PASS
+     - +117.6
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 1,315 + 56,060
+     - ``03bd61e``
+
 The records: 2026-12-25-trial.rst, 2026-12-25-partitions-routed.rst, 2026-12-25-signoff-first.rst,
 2026-12-25-signoff-pass.rst, 2026-12-25-b0-eco.rst, 2026-12-26-closure.rst, 2026-12-26-release-1.0.rst,
 2026-12-26-grade-1200.rst, 2026-12-26-release-1.1.rst, 2026-12-26-release-1.2.rst,
-2026-12-26-steppings-c0-c1.rst, 2026-12-26-release-1.3.rst and 2026-12-27-r2.rst. The rows of sign-off runs give the sign-off command's own
+2026-12-26-steppings-c0-c1.rst, 2026-12-26-release-1.3.rst, 2026-12-27-r2.rst and 2026-12-27-release-1.4.rst. The rows of sign-off runs give the sign-off command's own
 figures, from its own extraction, and the rows of the flow its own.
 
 The failed and open runs kept only the figures that their records quote. The sign-off command empties its report

@@ -62,6 +62,21 @@ frozen check alone, a `tool:` row of signoff/pending (the C1 top's layout equals
 check refuses to compare; tried again with the same result), with `make check-c1-top` passing in its place.
 The layouts of A0, B0 and the 1.2 GHz grade equal release 1.2's byte for byte.
 
+## Release 1.4
+
+Release 1.4 is commit `03bd61e`. It adds derivative R2 to the fourteen configurations of release 1.3, split by
+part in the same way, with R2 in the part `steppings` (runs/2026-12-27-release-1.4.rst). It is not complete.
+Part `steppings` ran on a clean clone of that commit with an empty HOME in 7,757 s: SIGNOFF PASS and release-bar
+PASS with the record compared at `fp_policer_c0`, `fp_packer_c0`, `fernleaf_pol_c0`, `fp_packer_c1` and
+`fernleaf_pol_r2`, `fernleaf_pol_c1` open on its `tool:` rows as in release 1.3, every own check and faulty case
+of C0, C1 and R2, and the hand-off of `c0`, `c1` and `r2`. Part `released` (A0, B0 and the 1.2 GHz grade) has
+not run from that commit yet, since the two parts side by side ran out of memory and that part was stopped
+before any of its runs had ended. Until it runs, release 1.3 stands for A0, B0 and the 1.2 GHz grade. The
+steppings part's clean clone rebuilt A0, B0, C0, C1 and R2 with the new scripts, and 75 of their netlists, DEFs,
+GDS, SPEF and views equal the project's build, which holds release 1.3's layouts, byte for byte. CI on `03bd61e`
+failed its R2 partition check, which needed the partitions' sign-off reports; `20d0cb7` fixes that check alone,
+and CI on a clean clone of it passed 64 of 64 steps.
+
 ## Status
 
 Both grades are signed off: the 1.1 GHz grade (A0 and B0) here and the 1.2 GHz grade below. Steppings C0 and
@@ -92,6 +107,10 @@ Open, and known weaknesses (doc/verification.rst lists them in full):
   keeps the thinnest hold at FF (+5.4 ps, +5.5 ps in C1); spare flops are on no scan chain, so one taken into use is not
   tested by scan; the top's spares take 4.9% of its cell area against the plan's 4%, since the west region and
   the channels need clusters of their own.
+- Derivative R2: boundary skew at FF is 29.1 ps at the packer, 0.9 ps under the 30 ps margin; hold at FF is
+  +4.9 ps; the top's spares take 4.6% of its cell area; the packer's feed inputs run along the spine, not over
+  the north band as the plan had them.
+- Release 1.4 is not complete: its part `released` has not run from `03bd61e` (Release 1.4 above).
 
 RTL freeze: the RTL (rtl/ and models/) is frozen as of commit `a284227` (Set the policer's profile table to
 8 entries), the last commit that changed it. The die outline is 634.716 x 122.040 um, a die area of
@@ -267,7 +286,9 @@ the partitions' whole runs judged.
 Flat timing and its faulty cases need each level's whole sign-off run, so only `make signoff` runs them. On a
 clean clone of the release commit `2dc8220` with an empty HOME, on an idle machine, `.ci/run` passed 56 of 56
 steps in 1,468 s, the mutant check running beside the other steps. On a clean clone of `da27bce` (release 1.3
-completed in the records), likewise, it passed 56 of 56 in 1,726 s.
+completed in the records), likewise, it passed 56 of 56 in 1,726 s. With R2's steps, on a clean clone of
+`20d0cb7` with an empty HOME, at the lowest priority and `CI_JOBS=4` beside a release part, it passed 64 of 64 in
+2,306 s; that is not an idle machine's time.
 
 | Command | Result |
 |---|---|
