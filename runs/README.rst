@@ -1253,6 +1253,96 @@ run gave but that no record kept.
      - 0
      - 1,315 + 56,060
      - ``03bd61e``
+   * - release 1.4, part released, clean clone
+     - ``fp_policer``
+     - sign-off and release bars, SIGNOFF PASS, record compared
+     - +50.5
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0
+     - 4,481 + 2,247
+     - ``03bd61e``
+   * - release 1.4, part released, clean clone
+     - ``fp_packer``
+     - sign-off and release bars, SIGNOFF PASS, record compared
+     - +127.8
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 1,823
+     - ``03bd61e``
+   * - release 1.4, part released, clean clone
+     - ``fernleaf_pol``
+     - sign-off and release bars, SIGNOFF PASS, record compared
+     - +115.2
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 1,128 + 56,060
+     - ``03bd61e``
+   * - release 1.4, part released, clean clone
+     - ``fp_policer_b0``
+     - sign-off and release bars, SIGNOFF PASS, record compared
+     - +50.5
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 4,522 + 2,247
+     - ``03bd61e``
+   * - release 1.4, part released, clean clone
+     - ``fp_packer_b0``
+     - sign-off and release bars, SIGNOFF PASS, record compared
+     - +127.8
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 1,837
+     - ``03bd61e``
+   * - release 1.4, part released, clean clone
+     - ``fernleaf_pol_b0``
+     - sign-off and release bars, SIGNOFF PASS, record compared
+     - +115.2
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 1,138 + 56,060
+     - ``03bd61e``
+   * - release 1.4, part released, clean clone
+     - ``fp_policer_1200``
+     - sign-off and release bars, SIGNOFF PASS, record compared
+     - +43.7
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 4,969 + 2,247
+     - ``03bd61e``
+   * - release 1.4, part released, clean clone
+     - ``fp_packer_1200``
+     - sign-off and release bars, SIGNOFF PASS, record compared
+     - +89.6
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 1,938
+     - ``03bd61e``
+   * - release 1.4, part released, clean clone
+     - ``fernleaf_pol_1200``
+     - sign-off and release bars, SIGNOFF PASS, record compared
+     - +75.7
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 1,285 + 56,060
+     - ``03bd61e``
 
 The records: 2026-12-25-trial.rst, 2026-12-25-partitions-routed.rst, 2026-12-25-signoff-first.rst,
 2026-12-25-signoff-pass.rst, 2026-12-25-b0-eco.rst, 2026-12-26-closure.rst, 2026-12-26-release-1.0.rst,

@@ -64,18 +64,21 @@ The layouts of A0, B0 and the 1.2 GHz grade equal release 1.2's byte for byte.
 
 ## Release 1.4
 
-Release 1.4 is commit `03bd61e`. It adds derivative R2 to the fourteen configurations of release 1.3, split by
-part in the same way, with R2 in the part `steppings` (runs/2026-12-27-release-1.4.rst). It is not complete.
-Part `steppings` ran on a clean clone of that commit with an empty HOME in 7,757 s: SIGNOFF PASS and release-bar
-PASS with the record compared at `fp_policer_c0`, `fp_packer_c0`, `fernleaf_pol_c0`, `fp_packer_c1` and
-`fernleaf_pol_r2`, `fernleaf_pol_c1` open on its `tool:` rows as in release 1.3, every own check and faulty case
-of C0, C1 and R2, and the hand-off of `c0`, `c1` and `r2`. Part `released` (A0, B0 and the 1.2 GHz grade) has
-not run from that commit yet, since the two parts side by side ran out of memory and that part was stopped
-before any of its runs had ended. Until it runs, release 1.3 stands for A0, B0 and the 1.2 GHz grade. The
-steppings part's clean clone rebuilt A0, B0, C0, C1 and R2 with the new scripts, and 75 of their netlists, DEFs,
-GDS, SPEF and views equal the project's build, which holds release 1.3's layouts, byte for byte. CI on `03bd61e`
-failed its R2 partition check, which needed the partitions' sign-off reports; `20d0cb7` fixes that check alone,
-and CI on a clean clone of it passed 64 of 64 steps.
+Release 1.4 is commit `03bd61e`. It adds derivative R2 (C1's design in a two-row outline of 1.50:1) to the
+fourteen configurations of release 1.3, whose RTL, layouts and figures it keeps, split by part in the same way,
+with R2 in the part `steppings` (runs/2026-12-27-release-1.4.rst). Each part was a `make release THREADS=4
+RELEASE_PART=PART` on its own clean clone of that commit with an empty HOME: part `steppings` took 7,757 s and
+part `released` (A0, B0 and the 1.2 GHz grade), run alone after it, 9,167 s. 14 of the 15 configurations gave
+SIGNOFF PASS in the whole sign-off run and release-bar PASS, with the record compared: `fp_policer`,
+`fp_packer`, `fernleaf_pol`, their B0 and 1.2 GHz configurations, `fp_policer_c0`, `fp_packer_c0`,
+`fernleaf_pol_c0`, `fp_packer_c1` and `fernleaf_pol_r2`. `fernleaf_pol_c1` is open as in release 1.3: SIGNOFF
+OPEN and release-bar FAIL on the frozen check alone, the `tool:` rows of signoff/pending, with `make
+check-c1-top` passing in its place. Every own check and faulty case of both parts passed, and the hand-off views
+of `a0`, `b0`, `1200`, `c0`, `c1` and `r2` were written. The clean clones rebuilt every released configuration
+with the new scripts, and `cmp` found their netlists, DEFs, GDS, SPEF, abstracts and views equal to the
+project's build of release 1.3 byte for byte (75 files from part `steppings`, 123 from part `released`,
+the 1.2 GHz grade's 27 among them). CI on `03bd61e` failed its R2 partition check, which needed the partitions'
+sign-off reports; `20d0cb7` fixes that check alone, and CI on a clean clone of it passed 64 of 64 steps.
 
 ## Status
 
@@ -87,7 +90,7 @@ signed off in a whole `--record` run with every own check (Derivative R2 below).
 `shift`, at SS, TT and FF, with the outline at RTL freeze as a goal, and every own check and faulty case
 passes. The runs of commit `28a184d`, recorded in runs/signoff.csv by commit `3154924`, give the figures
 below (runs/2026-12-26-closure.rst), and the release runs of commits `3154924`, `3d32ddf`, `c331bd6` and
-`2dc8220` (release 1.3, part `released`) repeated every one of them. Whole `--record` runs of all six 1.1 GHz configurations with the corrected testbench (commits
+`2dc8220` (release 1.3, part `released`) and `03bd61e` (release 1.4, part `released`) repeated every one of them. Whole `--record` runs of all six 1.1 GHz configurations with the corrected testbench (commits
 `cdd51ca` to `4cf6983`, the same layouts) gave SIGNOFF PASS again and moved no figure, coverage and mutants
 included. No row of signoff/pending names an A0 or B0 configuration.
 
@@ -103,14 +106,13 @@ Open, and known weaknesses (doc/verification.rst lists them in full):
   reset value of `cfg_rdata`, which reaches no port; three at the packer.
 - Memory timing and power rest on the kit's single-corner SRAM model and are estimates.
 - Steppings: the C1 top's frozen check is open as a `tool:` row (its layout equals the locked start), with
-  `make check-c1-top` in its place, so release 1.3 is signed off at 13 of its 14 configurations; C0's packer
+  `make check-c1-top` in its place, so release 1.4 is signed off at 14 of its 15 configurations (release 1.3 at 13 of 14); C0's packer
   keeps the thinnest hold at FF (+5.4 ps, +5.5 ps in C1); spare flops are on no scan chain, so one taken into use is not
   tested by scan; the top's spares take 4.9% of its cell area against the plan's 4%, since the west region and
   the channels need clusters of their own.
 - Derivative R2: boundary skew at FF is 29.1 ps at the packer, 0.9 ps under the 30 ps margin; hold at FF is
   +4.9 ps; the top's spares take 4.6% of its cell area; the packer's feed inputs run along the spine, not over
   the north band as the plan had them.
-- Release 1.4 is not complete: its part `released` has not run from `03bd61e` (Release 1.4 above).
 
 RTL freeze: the RTL (rtl/ and models/) is frozen as of commit `a284227` (Set the policer's profile table to
 8 entries), the last commit that changed it. The die outline is 634.716 x 122.040 um, a die area of
