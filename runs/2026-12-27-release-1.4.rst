@@ -186,7 +186,9 @@ CI
 (``CI_JOBS=4``) beside the steppings part, passed 63 of 64 steps: ``r2-partitions`` failed, since the partition
 check compared the configuration's report files, which CI does not make. ``20d0cb7`` holds only their paths
 and runs there, and ``.ci/run`` on a clean clone of ``20d0cb7`` in the same conditions passed 64 of 64 in
-2,306 s. Neither time is that of an idle machine.
+2,306 s. Neither time is that of an idle machine. After part ``released``, ``.ci/run`` on a clean clone of
+``2e70917`` (the release commit's sources with these records), with an empty HOME and the machine otherwise
+idle, passed 64 of 64 steps in 1,601 s.
 
 Open
 ----

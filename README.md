@@ -78,7 +78,8 @@ of `a0`, `b0`, `1200`, `c0`, `c1` and `r2` were written. The clean clones rebuil
 with the new scripts, and `cmp` found their netlists, DEFs, GDS, SPEF, abstracts and views equal to the
 project's build of release 1.3 byte for byte (75 files from part `steppings`, 123 from part `released`,
 the 1.2 GHz grade's 27 among them). CI on `03bd61e` failed its R2 partition check, which needed the partitions'
-sign-off reports; `20d0cb7` fixes that check alone, and CI on a clean clone of it passed 64 of 64 steps.
+sign-off reports; `20d0cb7` fixes that check alone, and CI on a clean clone of it passed 64 of 64 steps; on a clean clone of `2e70917` (the
+release's sources with its records), with the machine otherwise idle, CI passed 64 of 64 steps in 1,601 s.
 
 ## Status
 
