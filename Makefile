@@ -279,6 +279,10 @@ $(B0)/$(1)/final_%.lib: $(B0)/$(1)/final.odb $(B0)/$(1)/final.spef
 	LEVEL=$(1) BUILD=$(B0)/$(1) SDC=constraints/$(1)_b0.sdc CORNER=$$(shell echo $$* | tr a-z A-Z) $$(B0_ENV_$(1)) \
 	    $$(PNR_RUN) flow/final.tcl 2>&1 | tee $(B0)/$(1)/logs/final_view_$$*.log
 	@$$(call check_log,$(B0)/$(1)/logs/final_view_$$*.log)
+
+# written by the same session as the view of that corner
+$(foreach corner,ss tt ff,$(B0)/$(1)/final_$(corner)_ports.tcl): $(B0)/$(1)/final_%_ports.tcl: $(B0)/$(1)/final_%.lib
+	@test -f $$@ || { echo "$$@ was not written with $$<"; exit 1; }
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call b0_rules,$(level))))
@@ -335,6 +339,10 @@ $(C0)/$(1)/final_%.lib: $(C0)/$(1)/final.odb $(C0)/$(1)/final.spef
 	LEVEL=$(1) BUILD=$(C0)/$(1) SDC=constraints/$(1)_b0.sdc CORNER=$$(shell echo $$* | tr a-z A-Z) $$(C0_ENV_$(1)) \
 	    $$(PNR_RUN) flow/final.tcl 2>&1 | tee $(C0)/$(1)/logs/final_view_$$*.log
 	@$$(call check_log,$(C0)/$(1)/logs/final_view_$$*.log)
+
+# written by the same session as the view of that corner
+$(foreach corner,ss tt ff,$(C0)/$(1)/final_$(corner)_ports.tcl): $(C0)/$(1)/final_%_ports.tcl: $(C0)/$(1)/final_%.lib
+	@test -f $$@ || { echo "$$@ was not written with $$<"; exit 1; }
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call c0_rules,$(level))))
