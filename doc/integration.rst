@@ -319,17 +319,18 @@ chip's reset controller (Fernleaf-POL interface, section Resets).
      - resets every register of the ``clk`` domain. Meters keep their SRAM words and are taken as not updated
        (E = 4095 at the next update), and the time stamp restarts from 0
    * - ``presetn``
-     - 8 ``pclk`` cycles
+     - 8 ``pclk`` cycles and 4 ``clk`` cycles
      - ``pclk`` and ``clk`` running
      - resets the APB bridge only. Traffic and the ``clk`` domain carry on
 
 With edge e the first ``clk`` edge that samples ``rst_n`` low and edge r the first that samples it high, a
 descriptor taken at e - 14 or earlier is delivered, one taken from e - 13 to r + 2 is dropped, and one taken at
-r + 3 or later is processed normally. An APB transfer whose setup phase comes 8 ``pclk`` cycles or more after
-``rst_n`` rises is served normally, and one in the first ``pclk`` cycle after the rise ends with PSLVERR. After
-``presetn`` rises, the first transfer is held until the bridge leaves reset and is then served. Because
-``rst_n`` does not clear the SRAMs, software must write every meter with a bucket write before use. The
-Fernleaf-POL specification, section Reset tree, derives the minimum lengths.
+r + 3 or later is processed normally. An APB transfer whose setup phase comes at least 8 ``pclk`` cycles, and at
+least 4 ``clk`` cycles plus 4 ``pclk`` cycles, after ``rst_n`` rises is served normally, and one in the first
+``pclk`` cycle after the rise ends with PSLVERR. After ``presetn`` rises, the first transfer is held until the
+bridge leaves reset and is then served. Because ``rst_n`` does not clear the SRAMs, software must write every
+meter with a bucket write before use. The Fernleaf-POL specification, section Reset tree, derives the minimum
+lengths.
 
 Power
 -----

@@ -130,8 +130,8 @@ Extension words
 
 The extension words of a descriptor taken at edge n are driven on ``extN_data`` with ``extN_vld`` = 1 in the
 cycle that ends with edge n + 17, so the receiver samples them at edge n + 17. The latency is the same for every
-descriptor. In a cycle with ``extN_vld`` = 0, ``extN_data`` holds the last words sent on that pipe (zero after
-``rst_n``).
+descriptor. In a cycle with ``extN_vld`` = 0, ``extN_data`` holds the last words sent on that pipe, or zero
+after ``rst_n`` (section Resets gives the edges).
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +235,7 @@ Time stamp
 A free-running 12-bit time stamp advances by one every 2\ :sup:`K` ``clk`` cycles, where K is the TICK register
 (0 to 15). Each descriptor carries the stamp value at the edge where it is taken, and the time stamp field of
 its extension words holds that value. The stamp wraps from 4095 to 0. After ``rst_n`` the stamp and the
-prescaler start from zero, with K = 0.
+prescaler start from zero, with K = 0, so a descriptor taken at edge r + 3 (section Resets) carries stamp 0.
 
 Meters
 ------
@@ -433,19 +433,20 @@ in its access phase (``apb_pready`` low) until the command ends, and ends with P
 
 A bucket write sets every meter from the first index to the last, in increasing order, to TC = BKT_TC,
 TP = BKT_TP, the profile BKT_PROF and an update time equal to the stamp of the cycle in which it is applied. A
-last index below the first ends the command at once with PSLVERR and changes nothing. A bucket read returns the
-meter of the first index into BKT_RD_TC, BKT_RD_TP and BKT_RD_INFO as it stands after every update before it,
-without refill, and changes nothing. The last index is ignored.
+bucket write whose last index is below the first ends the command at once with PSLVERR and changes nothing. A
+bucket read returns the meter of the first index into BKT_RD_TC, BKT_RD_TP and BKT_RD_INFO as it stands after
+every update before it, without refill, and changes nothing. A read ignores the last index, whatever its value.
 
 Each index is applied in an idle slot of its pipe and meter class: a cycle in which no descriptor taken on that
 pipe enables that meter class. Descriptors taken before the slot see the old meter, and descriptors taken after
 it see the new one. If an index finds no idle slot in 65,536 consecutive cycles, the command stops there: the
 indices before it stay written, the failing index and pipe are put into BKT_STATUS with the timeout bit, and
-the transfer ends with PSLVERR. A slot in the last of the 65,536 cycles is still used. BKT_STATUS is set by
-every bucket command: zero when it ends normally, the timeout bit with the failing index and pipe after a
-timeout, and the cancelled bit with the first index not applied and its pipe after a cancel. A last index below
-the first leaves BKT_STATUS unchanged. BKT_PROF accepts any profile number, so a meter can be given a number at
-or above the table size, which reads as a profile of zeros.
+the transfer ends with PSLVERR. A slot in the last of the 65,536 cycles is still used. A read that times out
+leaves BKT_RD_TC, BKT_RD_TP and BKT_RD_INFO unchanged. BKT_STATUS is set by every bucket command: zero when it
+ends normally, the timeout bit with the failing index and pipe after a timeout, and the cancelled bit with the
+first index not applied and its pipe after a cancel by ``presetn`` (section Resets). A bucket write whose last
+index is below the first leaves BKT_STATUS unchanged. BKT_PROF accepts any profile number, so a meter can be
+given a number at or above the table size, which reads as a profile of zeros.
 
 Ordering
 --------
@@ -488,31 +489,34 @@ that samples it high again.
      - After it
    * - ``rst_n``
      - 32 ``clk`` cycles and 4 ``pclk`` cycles
-     - descriptors are ignored and ``extN_vld`` is 0. Every APB transfer ends with PSLVERR and changes nothing,
-       once the APB side has seen the reset (within 4 ``pclk`` cycles of edge e)
+     - descriptors are ignored and ``extN_vld`` is 0. A transfer whose setup phase comes after edge e ends
+       with PSLVERR and changes nothing
      - every register holds its reset value, every meter keeps its SRAM word and is taken as not updated since
-       the reset (E = 4095 at its next update). The stamp restarts from 0
+       the reset (E = 4095 at its next update). The stamp restarts (section Time stamp)
    * - ``presetn``
-     - 8 ``pclk`` cycles, with ``clk`` running
-     - ``apb_pready`` is low from the third ``pclk`` edge after ``presetn`` falls, and no transfer is taken. The
-       ``clk`` domain and the traffic are not affected
-     - a transfer cut by the reset has taken effect wholly or not at all, except that a bucket write stops
-       before its next index, so that the indices before it stay written
+     - 8 ``pclk`` cycles and 4 ``clk`` cycles, with ``clk`` running
+     - ``apb_pready`` is sampled low from the fourth ``pclk`` edge after ``presetn`` falls, and no transfer is
+       taken. The ``clk`` domain and the traffic are not affected
+     - a transfer cut by the reset has taken effect wholly or not at all, except that a bucket command stops
+       before its next index, so that the indices of a write before it stay written, and then sets the
+       cancelled bit (a cancelled read loads nothing). A command that had not started leaves BKT_STATUS
+       unchanged
 
 Around ``rst_n``, descriptors are treated exactly as follows.
 
 - A descriptor taken at edge n <= e - 14 is delivered normally. One taken at e - 13 or later, up to r + 2, is
-  dropped, and the receiver sees ``extN_vld`` = 0 at every edge from e + 4 until a descriptor taken at r + 3 or
-  later comes out.
-- A dropped descriptor taken at e - 13 to e - 6 has still updated its meters' tokens, and one taken at e - 5 or
-  later has changed nothing. Either way every meter takes E = 4095 at its next update.
+  dropped, and the receiver sees ``extN_vld`` = 0 and ``extN_data`` = 0 at every edge from e + 4 until a
+  descriptor taken at r + 3 or later comes out.
+- A dropped descriptor taken at e - 13 to e - 6 has still updated its meters, T included, and one taken at
+  e - 5 or later has changed nothing. Either way every meter takes E = 4095 at its next update.
 - A descriptor taken at edge r + 3 or later is processed normally.
 
 On the APB side, a transfer whose setup phase comes in the first ``pclk`` cycle after ``rst_n`` rises ends with
-PSLVERR and changes nothing. Transfers whose setup phase comes 8 ``pclk`` cycles or more after ``rst_n`` rises
-are served normally. Between these two, a transfer is either served or ends with PSLVERR and changes nothing. A
-transfer in progress when ``rst_n`` is asserted is either served or ends with PSLVERR, and what it changed is
-then reset anyway, except for the SRAM words of a bucket write.
+PSLVERR and changes nothing. Transfers whose setup phase comes at least 8 ``pclk`` cycles, and at least 4
+``clk`` cycles plus 4 ``pclk`` cycles, after ``rst_n`` rises are served normally. Between these two, a transfer
+is either served or ends with PSLVERR and changes nothing. A transfer in progress when ``rst_n`` is asserted is
+either served or ends with PSLVERR, and what it changed is then reset anyway, except for the SRAM words of a
+bucket write.
 
 After ``presetn`` rises, the first transfer, even one whose setup phase comes in the first ``pclk`` cycle, is
 held until the bridge leaves reset and is then served normally.

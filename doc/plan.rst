@@ -253,9 +253,9 @@ Each partition has one configuration port. ``cfg_write``, ``cfg_addr`` and ``cfg
   valid in that cycle. ``cfg_rdata`` and ``cfg_err`` are 0 in every other cycle.
 - The master drops ``cfg_req`` after ``cfg_ack`` and raises it again no earlier than the cycle after.
 - A fall of ``cfg_req`` before ``cfg_ack`` cancels the command. A bucket command then stops before its next index
-  (an index still waiting for a slot is not applied), the cancelled bit of BKT_STATUS is set, and the command
-  is still answered by one ``cfg_ack`` with ``cfg_err`` = 1. The master starts nothing new until that
-  ``cfg_ack`` has arrived.
+  (an index still waiting for a slot is not applied), the cancelled bit of BKT_STATUS is set, a read then
+  loading nothing into BKT_RD_*, and the command is still answered by one ``cfg_ack`` with ``cfg_err`` = 1. The
+  master starts nothing new until that ``cfg_ack`` has arrived.
 
 A register write or read is carried out at the edge after the rise is seen and answered at once, two
 cycles after ``cfg_req`` rises, so a fall of ``cfg_req`` never cancels it. Only bucket commands wait for slots.
@@ -341,10 +341,23 @@ sample ``rst_n`` low, the top's logic is reset from edge e + 3 and the partition
 length of 32 ``clk`` cycles covers the synchronizer and the tree with margin, and 4 ``pclk`` cycles let the
 ``pclk`` side see the readiness fall, so that no request is left waiting for an acknowledge that cannot come.
 
-``presetn`` passes ``fp_sync`` in ``pclk`` and resets the bridge. Its minimum length of 8 ``pclk`` cycles
-covers its synchronizer (two cycles), the ``clk`` side seeing the request fall (two ``clk`` cycles), a cancelled
-bucket command finishing its index in the pipe (at most 16 ``clk`` cycles), and the acknowledge falling back
-through the synchronizer (two ``pclk`` cycles).
+After ``rst_n`` rises, the ``clk`` side's readiness rises after the fourth ``clk`` edge from edge r (the two
+synchronizer stages, the top's reset register and the master's own register) and then crosses two ``pclk``
+stages, so transfers are served from about 4 ``clk`` plus 3 ``pclk`` cycles after the rise. The interface
+gives at least 8 ``pclk`` cycles, and at least 4 ``clk`` plus 4 ``pclk`` cycles, which covers this at any ratio.
+
+``presetn`` passes ``fp_sync`` in ``pclk`` and resets the bridge, which drops a request in flight. The ``clk``
+side can still see the cut request through its synchronizer for up to two ``clk`` edges after it falls, and
+answer it, so the acknowledge of a cut transfer can still rise two ``clk`` edges after the request falls. That
+acknowledge must have passed the bridge's synchronizer (two ``pclk`` cycles) before the bridge leaves reset, so
+that the bridge waits for it to fall instead of taking it as the answer to its next request. With L the length
+of ``presetn``, the bridge leaves reset about L after the request fell and then reads the acknowledge as it
+stood at its synchronizer's input two ``pclk`` cycles before, so L must be at least 2 ``clk`` plus 2 ``pclk``
+cycles. Each delay is counted in its own clock, and the larger of 8 ``pclk`` cycles and 4 ``clk`` cycles covers
+that sum with at least 2 ``pclk`` cycles to spare at every ratio: 8 ``pclk`` cycles while the ``clk`` period is
+at most twice the ``pclk`` period, and 4 ``clk`` cycles when it is longer. A cancelled
+bucket command still finishing its index needs no cover, since the master starts nothing new until its
+``cfg_ack``.
 
 Clocks and modes
 ----------------

@@ -55,7 +55,7 @@ agree with all that is seen.
      - the stamp of a cycle within the transfer
      - a deferred check against the stamps of those cycles
    * - transfer cut by ``presetn``
-     - wholly or not at all, and a bucket write stops before its next index
+     - wholly or not at all, and a bucket command stops before its next index and sets the cancelled bit
      - the register reads back as old or new, BKT_STATUS as unchanged (cut in the first two ``pclk`` cycles),
        zero or cancelled with the first index not applied, and no stale effect on the meters
    * - APB transfer around ``rst_n``
@@ -124,7 +124,7 @@ Runs
        9,000 and 18,000 ticks apart, each update also computed without the 4095 clamp
      - S4
    * - ``test=handshake``
-     - the back-to-back transfers of ``test=apb`` with ``clk`` at 2.5 ns, slower than ``pclk``, where the
+     - the back-to-back transfers of ``test=apb`` with ``clk`` at 2.5 ns, half the ``pclk`` period, where the
        bridge must wait for the synchronized acknowledge to fall before its next request
      - S2
 
@@ -180,6 +180,10 @@ Weaknesses
   ``pwdata``, which the master sets in the same statements.
 - ``make bench-periods`` varies the ``clk`` period and the seed, which also draws the phase of ``pclk``. It
   runs on the RTL only, and ``test=handshake`` keeps its own 2.5 ns.
+- ``pclk`` runs at 5.0 ns in every run, slower than ``clk``, so no run reaches the ratios at which the ``clk``
+  terms of the minimum ``presetn`` length and of the first transfer served after ``rst_n`` decide the outcome.
+  The bench also accepts either outcome for a transfer whose setup comes within 4 ``pclk`` cycles after edge e,
+  where the interface gives PSLVERR.
 
 Checks of the final layouts
 ---------------------------

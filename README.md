@@ -81,6 +81,13 @@ the 1.2 GHz grade's 27 among them). CI on `03bd61e` failed its R2 partition chec
 sign-off reports; `20d0cb7` fixes that check alone, and CI on a clean clone of it passed 64 of 64 steps; on a clean clone of `2e70917` (the
 release's sources with its records), with the machine otherwise idle, CI passed 64 of 64 steps in 1,601 s.
 
+After release 1.4 the interface, the integration notes and the specification were corrected on resets at clock
+ratios other than the rated one (runs/2026-12-27-reset-documents.rst): `presetn` must be held for 8 `pclk`
+cycles and 4 `clk` cycles, transfers are served from at least 8 `pclk` cycles and at least 4 `clk` plus 4
+`pclk` cycles after `rst_n` rises, and eight outcomes at the ports that were unstated or stated twice are now
+given once. RTL, constraints and layouts are release 1.4's. The C1 top's frozen check was tried again with
+sign-off 1.6d and stops as before.
+
 ## Status
 
 Both grades are signed off: the 1.1 GHz grade (A0 and B0) here and the 1.2 GHz grade below. Steppings C0 and
@@ -111,6 +118,8 @@ Open, and known weaknesses (doc/verification.rst lists them in full):
   keeps the thinnest hold at FF (+5.4 ps, +5.5 ps in C1); spare flops are on no scan chain, so one taken into use is not
   tested by scan; the top's spares take 4.9% of its cell area against the plan's 4%, since the west region and
   the channels need clusters of their own.
+- The bench runs `pclk` at 5.0 ns only, slower than `clk`, so no run reaches the clock ratios at which the
+  `clk` terms of the reset rules decide the outcome.
 - Derivative R2: boundary skew at FF is 29.1 ps at the packer, 0.9 ps under the 30 ps margin; hold at FF is
   +4.9 ps; the top's spares take 4.6% of its cell area; the packer's feed inputs run along the spine, not over
   the north band as the plan had them.
