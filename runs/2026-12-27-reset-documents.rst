@@ -99,3 +99,10 @@ Sign-off 1.6d was run with ``--only frozen`` on the C1 top, rebuilt from an empt
 On the same build, ``make check-c1-top`` passed (the C1 top's final DEF equals C0's) and
 ``make check-c1-top-bad`` refused the copy with one cell moved. The ``tool:`` rows stay, with that check in
 their place.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of ``b43cffe`` with an empty HOME passed 64 of 64 steps in 1,007 s. A first run
+from a folder with no locked limits beside it failed the 1.2 GHz grade's three lock steps, which then had
+nothing to compare, as a check that cannot run must, and passed the other 61.
